@@ -1,0 +1,182 @@
+Fogbank-LTP design review
+=========================
+
+The plan of Fogbank-LTP was reviewed against the requirements before design
+work began, and again after its first fixes. Each review worked concrete cases
+through the plan and kept only faults that it could show with a failing case.
+Every fault below was fixed in the plan, and the fixes are part of
+*Fogbank-LTP specification* and *Fogbank-LTP interface*. The last column names
+the testbench run (``tb/fogbank_tb.sv`` with ``+test=NAME``) or the flow run
+that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - With SRAM enables held off in blanking, columns 2,037 to 2,047 are
+       written back inside blanking and never update. The sweep after reset
+       then writes nothing, so power-up contents act as tracks.
+     - Port B enable from the read request, port A enable from the write
+       stage's valid bit or the sweep. Clock gates enabled by each stage's own
+       valid bits.
+     - test=review (columns 2,040 to 2,047 over two profiles), test=resets
+       (sweep from random SRAM contents)
+   * - R2
+     - serious
+     - Predictions at 1,000 and 1,012 with gates of 16 and candidates at 1,007
+       and 1,020. Both hypotheses want 1,007, the secondary coasts although
+       1,020 is in its gate, and it keeps retiring.
+     - Candidates are ranked per hypothesis at edge 6. The direct hypothesis
+       claims first and the secondary takes its nearest unclaimed candidate,
+       then each is checked for continuity.
+     - test=review (shared nearest candidate), model comparison in
+       test=workload
+   * - R3
+     - serious
+     - An SPI reset released by a synchronizer on ``spi_sclk``, which stops
+       between transfers, loses the first two bits of the first command after
+       reset, so the write goes to the wrong register. ``spi_csn`` rising 10 ns
+       after the last edge could also clear a command before ``clk_core``
+       took it.
+     - SPI shift logic reset while ``rst_n`` is low or ``spi_csn`` is high and
+       released by the fall of ``spi_csn``. The completed command waits in a
+       holding register that ``spi_csn`` does not clear until ``clk_core``
+       acknowledges it.
+     - test=spi (write in the first transfer after each reset, ``spi_csn``
+       raised 10 ns after the last edge), test=resets
+   * - R4
+     - moderate
+     - Points written to the FIFO in pairs make an even column wait for its
+       partner. A gap after it pushes the latency past 12 cycles, and an
+       odd-length profile leaves its last point stranded.
+     - One point per FIFO entry and one write per core cycle. The host side
+       reads up to two per host cycle and marks an empty slot with
+       ``host_valid`` low.
+     - test=workload (latency figure on even and odd columns), test=framing
+       (truncated odd-length profile)
+   * - R5
+     - moderate
+     - ``rx_locked`` drops for 64 cycles mid-profile and columns resume
+       without a start. Later columns are counted 64 short, so the wrong
+       columns' tracks are updated and the host's points shift without a
+       flag.
+     - A fall of ``rx_locked`` ends the profile as aborted, and columns are
+       dropped until a start arrives while locked.
+     - test=framing (lock loss mid-profile, then the next profile)
+   * - R6
+     - moderate
+     - A host reset at column 700, or an overflow with ``host_clk`` stopped,
+       restarts the FIFO mid-profile. The host then takes columns 740 to
+       2,047 as the start of a profile, or two profiles joined without a
+       marker.
+     - After a FIFO reset or overflow the write side discards points up to
+       the next accepted start, and the sticky overflow status can raise
+       ``irq``.
+     - test=host (host reset mid-profile, host clock stopped and restarted)
+   * - R7
+     - serious
+     - Macro pairs facing each other at R0 and MX with 30 um halos leave the
+       channel between them all halo with no rows. At a 2,275 um core only
+       three pairs fit, because two stacked pairs need 1,782 um against
+       1,525 um free above the receiver.
+     - Macros at R90, which the LEF allows, pairs facing a 60 um row channel
+       with small pin-edge halos, four pairs in about 1,780 x 1,450 um above
+       the receiver. The kit's DRC is run on a rotated macro first.
+     - floorplan script and its CI check, R90 DRC run, first placed run
+   * - R8
+     - serious
+     - The receiver outputs may change 1.8 ns after ``rx_clk`` (at 1.2 ns).
+       Against fb_ingest flops clocked at up to 3.4 ns, hold fails by
+       0.45 ns, and by 0.77 ns with 5% derates, on all 68 outputs.
+     - Hold met by delay cells at fb_ingest's inputs, which have more than
+       6 ns of setup slack, or by clocking those flops early within the skew
+       window.
+     - placed timing (setup slack at fb_ingest), signoff timing at slow and
+       fast with the per-pin receiver boundary report (not built yet, needs
+       the clock tree)
+   * - R9
+     - moderate
+     - Setup uncertainty of 0.6 ns leaves 0.9 ns of the 1.5 ns host window.
+       Pad rise and fall mismatch into 8 pF with derates takes 0.5 to
+       0.66 ns, leaving about 0.2 ns for muxes and tree, and 8 pF is above
+       the max_capacitance of every kit output pad.
+     - One bidirectional pad cell for all 19 host pads, DDR cells abutting
+       their pads, ``host_clk`` leaves matched within 50 ps, pad pins listed
+       as board loads.
+     - signoff timing of the host ports on both edges and the port skew
+       script (not built yet, needs clock tree and routing)
+   * - R10
+     - moderate
+     - A FIFO of 128 points (about 2,300 flops) against a need of 64 adds
+       0.15 mm2 to the crowded east strip.
+     - Depth 64 single-point entries, derived from the backlog, the pointer
+       synchronization and the trailer words.
+     - test=workload (FIFO_PEAK figure), test=host (overflow)
+   * - SR1
+     - serious
+     - Two reads in one host cycle step the Gray read pointer by two, so the
+       write side can sample a value that the pointer never held and count
+       the FIFO wrongly full or empty.
+     - Only ``read_pointer[6:1]`` crosses, which steps by at most one per host
+       cycle. A pair of which one word has been read counts as occupied.
+     - test=host (one-word and two-word reads at varied clock phases),
+       signoff crossing check
+   * - SR2
+     - moderate
+     - Empty candidate slots had no code, and the candidate that an inactive
+       hypothesis spawns from was not defined.
+     - Strength 0 marks an empty slot. An inactive hypothesis skips the gate
+       and spawns from the strongest unclaimed valid candidate, lowest slot
+       on a tie. The empty-slot code is still to be confirmed by the
+       receiver's designers (open).
+     - test=review (empty slots, spawn ties)
+   * - SR3
+     - serious
+     - A reset that ends in the middle of an SPI read releases the shift
+       logic mid-frame, and the remaining bits are taken as a new command,
+       which can turn the rest of the read into a write.
+     - An armed flop, cleared by ``rst_n`` and set by the fall of
+       ``spi_csn``, holds the shift logic in reset, so the interrupted
+       transfer is ignored.
+     - test=spi (``rst_n`` released at each clock of a read), test=resets
+   * - SR4
+     - moderate
+     - After a failed continuity check, the reference point for the next
+       column was not defined.
+     - The claimed candidate is stored even when its check fails. The
+       reference is cleared at a profile start and after a column without a
+       candidate.
+     - test=review (failed check followed by a matching column)
+   * - SR5
+     - serious
+     - A profile with fewer than 2,048 columns had no end, so its trailer was
+       lost or written into the next profile.
+     - Sixteen cycles without an accepted column end a profile, marked short,
+       and its trailer is written at once. It completes before the first
+       point of the earliest accepted start.
+     - test=framing (short profiles, start at 31 and 32 cycles)
+   * - SR6
+     - serious
+     - The east side held 27 pads for the 18 leads of one side of the
+       72-lead package.
+     - Three east supply pairs moved to the west, giving 21, 18, 16 and 17
+       pads on the east, south, north and west sides. 21 east pads still
+       exceed 18 leads, and the 19 host pads alone do not fit 18, so the bond
+       map must be checked with the package house before the outline freezes
+       (open).
+     - floorplan script and its CI check (pads per side)
+
+Open items
+----------
+
+Two fixes rest on outside confirmation. The empty-slot code (strength 0) of
+``rx_data`` must be confirmed by the receiver's designers (SR2). The bond map
+of the east side, where 21 pads and 19 host signals meet 18 leads, must be
+agreed with the package house before the outline is frozen (SR6).

@@ -1,0 +1,1139 @@
+Fogbank-LTP specification
+=========================
+
+Fogbank-LTP is a laser-line profile tracker for inline inspection cameras, built
+on a sealed IHP SG13G2 die around a sensor-link receiver (``slink_rx``). The
+receiver delivers one column of a 2,048-column triangulation sensor per core
+cycle, with up to four peak candidates per column. For each column the chip
+keeps a position-velocity Kalman track for each line hypothesis (the direct line
+and a secondary reflection), chooses a candidate for each hypothesis, and sends
+one 16-bit point per column to the host over a 50 MHz DDR port. The track state
+of each column lives in two-port SRAMs and is read, predicted, associated,
+updated and written back once per profile. Configuration and status are reached
+over SPI.
+
+The chip top is ``fogbank``. It holds the pad ring, the receiver instance
+``u_rx`` and the digital core ``fb_core`` (instance ``u_core``). The design is
+signed off as one flat level, with the receiver as a black-box macro.
+
+The core clock runs at 102.4 MHz. A profile takes 2,560 cycles (2,048 columns
+and 512 cycles of blanking), which gives the sensor's 40,000 profiles per
+second. There is no backpressure anywhere in the core, and one column is
+accepted per cycle.
+
+Ports, registers and the SPI and host word formats are specified in
+*Fogbank-LTP interface*.
+
+Parameters
+----------
+
+``NUM_HYP`` sets the number of hypotheses, and with it the number of Kalman
+pipes and SRAM groups. It can be 2 or 3. The chip ships with the value chosen
+from the first synthesis.
+
+NUM_HYP = 2
+
+Hypothesis 0 is the direct line, hypothesis 1 the secondary reflection and
+hypothesis 2, when present, a third track. Only hypothesis 0 is sent to the host.
+
+Receiver
+--------
+
+``slink_rx`` is a 1,040 x 720 um black box from the mixed-signal team, placed
+in the south-west corner of the core. Its 22 bond pads (nine sub-LVDS pairs,
+two AVDD and two AVSS) sit in the ring beside it, and its 84 interface pins
+face the core on its east edge. Its clock ``rx_clk`` is ``clk_core``.
+
+Its outputs change at most 3.9 ns and at least 1.8 ns after ``rx_clk``. The
+1.8 ns is its fixed internal clock tree, and no credit is taken for its output
+registers. Its inputs need 3.4 ns of setup and 0.2 ns of hold to ``rx_clk``.
+These figures hold at all corners. The receiver's configuration inputs come
+from the register file, and its reset input ``rx_rst_n`` is described under
+Resets.
+
+Function
+--------
+
+A column carries four candidates. Candidate k sits in bits
+``[16k+15:16k]`` of ``rx_data`` as ``{strength[2:0], position[12:0]}``, with
+candidate 0 in the low bits. The position is a 13-bit unsigned subpixel integer
+(0 to 8,191). Strength 0 marks an empty slot. A candidate is valid when its
+strength is not 0 and the column's ``rx_error`` is 0.
+
+For each accepted column the core reads the state of that column for each
+hypothesis, as left by the previous profile, and predicts it forward by one
+profile. Each active hypothesis is gated around its prediction and takes the
+nearest gated candidate that no hypothesis ahead of it has claimed. The
+choice is then checked for continuity against the point that the same
+hypothesis chose in the previous column. The result updates, spawns, coasts or
+retires the track, and the new state is written back to the same column. The
+direct hypothesis gives the column's output point.
+
+Pipeline
+--------
+
+Edges are counted from the cycle in which a column is at the receiver pins.
+Edge n is the n-th rising edge of ``clk_core`` after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Unit
+     - Registered result
+   * - 1
+     - fb_ingest
+     - column word, valid, first column of a profile, error, column index
+       ``[10:0]``, candidate valid mask, read request
+   * - 2
+     - fb_state_store
+     - SRAM port B latches the read address (bank ``index[10]``, word
+       ``index[9:0]``)
+   * - 3
+     - fb_state_store
+     - read data, registered at the SRAM pins with no logic in between
+   * - 4
+     - fb_predict
+     - unpacked fields, ``p'``, ``P00'``, ``P01'``, ``P11'``
+   * - 5
+     - fb_predict
+     - ``S``, gate threshold ``T``, candidate offsets ``|d_k|``
+   * - 6
+     - fb_assoc
+     - gated mask and distance ranking per hypothesis, strength ranking for
+       spawning
+   * - 7
+     - fb_assoc
+     - claim, continuity check, action, output point
+   * - 8
+     - fb_format
+     - point moved toward the east side
+   * - 9
+     - fb_format
+     - point written to fb_out_fifo
+
+The latency from the receiver pins to the FIFO write port is 9 cycles for all
+columns. The camera's trigger logic allows 12, so three cycles are left for
+repeater stages that placement may need.
+
+fb_kalman (one per hypothesis) works from edge 5 to the write-back. The updated
+state word is written through SRAM port A at edge 12, which is also the edge at
+which port A latches its address.
+
+Edge 7 is the only loop closed in one cycle. The continuity check of a column
+needs the point chosen in the previous column, so the four candidate distances
+to the previous point are compared in parallel and edge 7 holds one compare and
+a priority select.
+
+State word and number formats
+-----------------------------
+
+Each hypothesis keeps 64 bits per column. All fields are fixed point, and
+``X_raw`` below is the stored integer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 8 22 32
+
+   * - Field
+     - Bits
+     - Width
+     - Format
+     - Range
+   * - p, position
+     - [63:46]
+     - 18
+     - unsigned Q13.5
+     - 0 to 8,191.97
+   * - v, velocity (subpixels per profile)
+     - [45:34]
+     - 12
+     - signed Q7.5
+     - -64 to 63.97
+   * - P00
+     - [33:24]
+     - 10
+     - unsigned Q6.4
+     - 0 to 63.94
+   * - P01
+     - [23:15]
+     - 9
+     - signed Q4.5
+     - -8 to 7.97
+   * - P11
+     - [14:6]
+     - 9
+     - unsigned Q3.6
+     - 0 to 7.98
+   * - misses
+     - [5:3]
+     - 3
+     - unsigned
+     - consecutive coasts
+   * - hits
+     - [2:0]
+     - 3
+     - unsigned, saturating at 7
+     - 0 marks an inactive track
+
+The all-zero word is an inactive track, and the reset sweep writes it to every
+address.
+
+The configuration values are 8-bit registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Value
+     - Register
+     - Format
+     - Note
+   * - ``r_raw``
+     - MEAS_NOISE
+     - Q4.4
+     - 0 is treated as 1
+   * - ``q0_raw``
+     - PROC_NOISE_POS
+     - Q4.4
+     -
+   * - ``q1_raw``
+     - PROC_NOISE_VEL
+     - Q2.6
+     -
+   * - ``gamma_raw``
+     - GATE
+     - Q4.4
+     -
+   * - ``cont_limit``
+     - CONT_LIMIT
+     - integer subpixels
+     -
+   * - ``p00_init_raw``
+     - P00_INIT
+     - Q4.4
+     - stored directly as ``P00_raw``
+   * - ``p11_init_raw``
+     - P11_INIT
+     - Q2.6
+     - stored directly as ``P11_raw``
+   * - ``miss_limit``
+     - MISS_LIMIT
+     - integer, 1 to 7
+     - 0 is treated as 1
+
+Format derivation
+~~~~~~~~~~~~~~~~~
+
+The field widths and their quantization errors come from the model's error
+analysis (model/error_analysis.py).
+
+The analysis runs the fixed-point tracker and a double-precision Kalman filter
+side by side on synthetic lines with a measurement noise of 1 subpixel (sigma)
+at the reset values of the registers. Both take the same association decisions,
+so only the arithmetic differs. Its output (``python3 model/error_analysis.py``,
+fixed seed) is:
+
+.. code-block:: text
+
+   Fixed point against double precision, default registers, noise sigma 1 subpixel
+   32 profiles of 2048 columns, seed 7, 92936 updates compared (both hypotheses)
+
+   field format                LSB max |diff|   RMS diff  mean diff      peak peak/range    sat
+   p     unsigned Q13.5   0.031250    0.19884    0.07189   -0.06223 5305.8750     0.648      0
+   v     signed Q7.5      0.031250    0.21039    0.05695   -0.03507    3.9062     0.061      0
+   P00   unsigned Q6.4    0.062500    0.08089    0.01864   -0.01257   21.0625     0.329      0
+   P01   signed Q4.5      0.031250    0.03374    0.00692    0.00221    4.0625     0.508      0
+   P11   unsigned Q3.6    0.015625    0.05087    0.04066    0.03886    1.0625     0.133      0
+   K0    unsigned Q0.10   0.000977    0.03695    0.00695    0.00022    0.9512     0.952      0
+   K1    signed Q1.10     0.000977    0.02527    0.01370    0.01230    0.3115     0.156      0
+   y     signed Q6.5      0.031250                                                           0
+
+   reciprocal table: worst relative error 0.00782 (S_raw = 67) over 1..2047, 0.00782 (S_raw = 67) over 1..1278
+   position against the true line (direct hypothesis, update within 5 subpixels):
+     fixed RMS 0.9702, float RMS 0.9531 subpixels over 58840 updates
+
+The position field keeps the largest difference to floating point below a
+quarter of a subpixel, and no field saturates at the reset values. The floor
+shifts bias P11 upward by about 2.5 LSB and the position downward by about
+0.06 subpixel, both far below the measurement noise. Five fraction bits of
+position and velocity keep the error of one update (``K0 * y``) below the LSB
+of the 13-bit output. The covariance ranges hold the steady state with about
+a factor of two to spare (P00 peaks at 21 of 64). With P11_INIT at its maximum,
+P01 saturates after the third coast in a row, which only widens the gate.
+
+Arithmetic
+----------
+
+All intermediate arithmetic is exact integer arithmetic. ``sat(x, lo, hi)``
+clamps ``x`` to the range ``[lo, hi]``, and ``>>`` on a signed value is an
+arithmetic shift, which rounds toward minus infinity. ``v_raw`` is sign-extended
+wherever it meets an unsigned field.
+
+Prediction
+~~~~~~~~~~
+
+Prediction is registered at edge 4. Both position terms have 5 fraction bits.
+The covariance sums are formed with 6 fraction bits and floored back to the
+stored format.
+
+::
+
+    p1_raw   = sat(p_raw + v_raw, 0, 2^18 - 1)
+    P00p_raw = sat((4*P00_raw + 4*P01_raw + P11_raw + 4*q0_raw) >> 2, 0, 1023)
+    P01p_raw = sat((2*P01_raw + P11_raw) >> 1, -256, 255)
+    P11p_raw = sat(P11_raw + q1_raw, 0, 511)
+    zp       = p1_raw >> 5
+
+``zp`` is the 13-bit integer prediction used by gating and coasting.
+
+Gating
+~~~~~~
+
+Gating is registered at edge 5. ``S_raw`` is Q7.4 and takes 11 bits (1 to
+1,278). ``T`` is an integer in subpixels squared.
+
+::
+
+    S_raw   = P00p_raw + r_raw
+    T       = (gamma_raw * S_raw) >> 8
+    d_k     = z_k - zp                       (signed)
+    a_k     = min(|d_k|, 63)
+    gated_k = valid_k and |d_k| <= 63 and a_k*a_k <= T
+
+Kalman gain
+~~~~~~~~~~~
+
+The reciprocal of ``S_raw`` comes from a 64-entry table indexed by the six bits
+below the leading one. The table holds the reciprocal at the middle of each
+interval, so its values run from 2,032 (i = 0) down to 1,028 (i = 63).
+
+::
+
+    e      = index of the leading one of S_raw          (0 to 10)
+    m      = S_raw << (10 - e)                          (1024 to 2047)
+    i      = (m >> 4) & 63
+    RT[i]  = floor(2^21 / (1024 + 16*i + 8))
+    K0_raw = min((P00p_raw * RT[i]) >> (1 + e), 1023)               (Q0.10)
+    K1_raw = sat((P01p_raw * RT[i]) >> (2 + e), -2048, 2047)        (signed Q1.10)
+
+The gains are computed in parallel with association, so they are ready whatever
+the action.
+
+Update
+~~~~~~
+
+The measurement update is applied on UPDATE only. ``z_c`` is the claimed
+candidate's position.
+
+::
+
+    y_raw   = sat(32*z_c - p1_raw, -2048, 2047)                     (Q6.5)
+    p_new   = sat(p1_raw + ((K0_raw * y_raw) >> 10), 0, 2^18 - 1)
+    v_new   = sat(v_raw + ((K1_raw * y_raw) >> 10), -2048, 2047)
+    P00_new = ((1024 - K0_raw) * P00p_raw) >> 10
+    P01_new = ((1024 - K0_raw) * P01p_raw) >> 10
+    P11_new = sat(P11p_raw - ((K1_raw * P01p_raw) >> 9), 0, 511)
+    hits    = min(hits + 1, 7)
+    misses  = 0
+
+The other actions write the following words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Action
+     - Word written back
+   * - SPAWN
+     - ``p = 32*z_c``, ``v = 0``, ``P00 = p00_init_raw``, ``P01 = 0``,
+       ``P11 = p11_init_raw``, ``hits = 1``, ``misses = 0``
+   * - COAST
+     - ``p = p1_raw``, ``v = v_raw``, ``P00 = P00p_raw``, ``P01 = P01p_raw``,
+       ``P11 = P11p_raw``, hits unchanged, ``misses = misses + 1``
+   * - RETIRE
+     - all zeros
+   * - IDLE
+     - all zeros
+
+Association
+-----------
+
+Candidate choice
+~~~~~~~~~~~~~~~~
+
+Within each column the active hypotheses claim first, in the order h = 0, 1,
+2, and the inactive hypotheses then claim in the same order. An inactive direct
+hypothesis therefore never spawns on the candidate that an active secondary
+hypothesis tracks, which is usually the reflection. Without this order the
+secondary hypothesis could never change an output word.
+
+An active hypothesis (``hits`` not 0) takes the gated candidate with the
+smallest ``a_k`` among those not claimed ahead of it. A tie goes to the lowest
+slot.
+
+An inactive hypothesis skips the gate. It takes the valid candidate with the
+largest strength among those not claimed ahead of it, and a tie again goes to
+the lowest slot.
+
+A candidate counts as claimed as soon as a hypothesis takes it, whether or not
+the continuity check then passes. The ranking by distance and by strength is
+done at edge 6 so that edge 7 only has to skip claimed slots.
+
+Continuity
+~~~~~~~~~~
+
+Each hypothesis keeps the position of the candidate that it claimed in the
+previous accepted column (``prev_z[h]``, 13 bits) and a flag (``prev_ok[h]``)
+that says whether there was one.
+
+::
+
+    check_ok = (not prev_ok[h]) or |z_c - prev_z[h]| <= cont_limit
+
+After each column, a hypothesis that claimed a candidate stores it in
+``prev_z[h]`` and sets ``prev_ok[h]``, also when its check failed. A hypothesis
+without a candidate clears ``prev_ok[h]``. At the first column of a profile
+``prev_ok`` is taken as 0, so the check always passes there. The continuity
+registers are cleared by the datapath reset.
+
+Actions and status codes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The action of each hypothesis follows from its state, its candidate and the
+check. The status and position columns give the output point when h = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 12 10 14
+
+   * - State
+     - Candidate
+     - Check
+     - Action
+     - Status
+     - Position
+   * - active
+     - yes
+     - pass
+     - UPDATE
+     - 1
+     - ``z_c``
+   * - active
+     - yes
+     - fail
+     - COAST
+     - 4
+     - ``zp``
+   * - active
+     - no
+     -
+     - COAST
+     - 3
+     - ``zp``
+   * - inactive
+     - yes
+     - pass
+     - SPAWN
+     - 2
+     - ``z_c``
+   * - inactive
+     - yes
+     - fail
+     - IDLE
+     - 0
+     - 0
+   * - inactive
+     - no
+     -
+     - IDLE
+     - 0
+     - 0
+
+A COAST whose new miss count (``misses + 1``) reaches ``miss_limit`` becomes a
+RETIRE, with status 5 and position 0. Status 6 is not used, and status 7 marks
+trailer words. The output point is ``{status[2:0], position[12:0]}`` of
+hypothesis 0. Columns with ``rx_error`` set flow through the pipe like any
+other column but have no valid candidate.
+
+Framing
+-------
+
+fb_ingest turns the receiver's column stream into profiles. A column is
+presented when ``rx_valid`` is 1. A presented column is either accepted,
+which gives it an index and one output point, or dropped.
+
+Profile start
+~~~~~~~~~~~~~
+
+A profile starts with a column that has ``rx_sop`` set, provided that all of
+the following hold:
+
+- ``rx_locked`` is 1,
+- CTRL.enable is 1 and the datapath is out of reset,
+- the reset sweep has ended,
+- at least 32 cycles have passed since the last accepted column.
+
+The 32 cycles are counted from the edge that accepted the last column. With
+that column at the receiver pins in cycle 0, a start in cycle 32 is accepted and
+one in cycle 31 is not. The first profile after a datapath reset has no earlier
+column and is always allowed.
+
+A start that fails only the 32-cycle rule or the ``rx_locked`` condition begins
+a dropped profile. It is counted in DROP_PROFILES, sets STATUS.dropped_profile,
+and its columns are dropped up to the next ``rx_sop``. A start that arrives
+during the sweep or while CTRL.enable is 0 is not a dropped profile, and only
+its columns are counted as dropped.
+
+The 32-cycle rule keeps a read of one column from overtaking the pending
+write-back of the same column. Two reads of one column index are at least 32
+cycles apart, and a write-back follows its read by ten cycles, so the read
+always sees the previous profile's state.
+
+Columns in a profile
+~~~~~~~~~~~~~~~~~~~~
+
+Accepted columns take the indices 0, 1, 2 and so on in arrival order. Cycles
+with ``rx_valid`` at 0 inside a profile are allowed and take no index. A
+column is dropped and counted in DROP_COLS when it arrives beyond index 2,047,
+before the first accepted start, after its profile has ended, while
+``rx_locked`` is 0, during the sweep or while CTRL.enable is 0. Nothing is
+counted while the datapath is in reset.
+
+STATUS.rx_error is set by an accepted column with ``rx_error`` set.
+STATUS.overlong is set by a presented column that arrives while ``rx_locked``
+is 1, without ``rx_sop``, after a profile that ended at index 2,047 and before
+the next start.
+
+Profile end
+~~~~~~~~~~~
+
+An open profile ends in one of three ways:
+
+- normally, with the column of index 2,047,
+- aborted, in the first cycle in which ``rx_locked`` is 0 (a column presented
+  in that cycle is dropped),
+- short, when none of the 16 cycles after the last accepted column brings an
+  accepted column.
+
+Each end raises STATUS.profile_done, and the aborted and short ends also raise
+STATUS.aborted and STATUS.short. fb_ingest then sends an end event with the
+profile's flags and accepted column count to fb_format, which turns it into the
+two trailer words.
+
+When an aborted and a short end fall in the same cycle, the profile ends
+aborted.
+
+The end event travels through the pipeline like a column at the pins in the
+cycle that ends the profile, which is the cycle after the column of index 2,047
+for a normal end. T0 reaches the FIFO at edge 9 of that cycle and T1 one edge
+later. With the last accepted column at the pins in cycle 0, a short end falls
+in cycle 16, and an aborted end no later, because the profile is closed after
+that. Its trailer therefore reaches the FIFO by edges 25 and 26. The earliest
+accepted start is in cycle 32, and its first point reaches the FIFO at edge 41,
+so a trailer always completes before the first point of the earliest accepted
+start.
+
+A start that arrives while a profile is open is always less than 32 cycles
+after the last accepted column, so it begins a dropped profile. The open
+profile then receives no more columns and ends short.
+
+Trigger
+~~~~~~~
+
+``trigger`` is synchronized into ``clk_core`` by two flops, and its rising edge
+sets a pending flag. The next accepted profile start takes the flag, which sets
+STATUS.trigger and the trigger flag of that profile's trailer. A trigger edge
+detected in the same cycle as an accepted start marks the profile after it.
+Several trigger edges before one start mark that profile once. The datapath
+reset clears the pending flag.
+
+State memory
+------------
+
+Each hypothesis has four ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` macros behind
+``fb_sram_2p``. Bit ``index[10]`` of the column index selects the bank and
+``index[9:0]`` the word. Each bank holds the low half ``[31:0]`` and the high
+half ``[63:32]`` of the state word in one macro each. Port B reads and port A
+writes, both on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Pin
+     - Port A (write)
+     - Port B (read)
+   * - CLK
+     - ``clk_core``
+     - ``clk_core``
+   * - MEN
+     - write stage valid and bank selected, or the sweep (both banks)
+     - read request and bank selected
+   * - WEN
+     - 1
+     - 0
+   * - REN
+     - 0
+     - 1
+   * - ADDR
+     - word index of the write, or the sweep address
+     - word index of the read
+   * - DIN
+     - state word half, or 0 during the sweep
+     - 0
+   * - BM
+     - all ones
+     - all ones
+   * - DLY
+     - 1
+     - 1
+   * - BIST inputs
+     - inactive (``BIST_EN`` 0, others 0)
+     - inactive
+
+MEN follows the valid bit of its stage and is not held off by a
+profile-level blanking flag. The write-backs of the last ten columns of a
+profile fall in blanking, and a blanking gate would lose them.
+
+The slow-corner clock-to-output of the macro is 7.48 ns of the 9.77 ns period,
+so ``DOUT`` goes straight into flops placed at the macro pins. ``DIN`` and
+``ADDR`` need up to 1.04 ns of hold at the slow corner and have negative setup,
+so the macro clock pins may lead their launching flops by up to 0.5 ns within
+the skew budget.
+
+Reset sweep
+~~~~~~~~~~~
+
+After each datapath reset, fb_state_store writes the inactive word to all
+addresses of all macros through port A. Both banks are written in parallel, so
+the sweep takes 1,024 cycles. RX_STATUS shows it as sweep busy, and fb_ingest
+accepts no profile until it ends. SRAM contents are not trusted after power-up.
+
+Output formatter and FIFO
+-------------------------
+
+fb_format takes the point of hypothesis 0 from edge 7, moves it east at edge 8
+and writes it to fb_out_fifo at edge 9. One point is written per accepted
+column, and each FIFO entry holds one word and its frame bit. The frame bit is
+1 on the point of index 0 and 0 on all other points and on trailer words.
+
+Trailer
+~~~~~~~
+
+After the last point of a profile, fb_format writes two trailer words, T0 with
+the profile's flags and sequence number and T1 with its accepted column count.
+After a normal end they take the two cycles right after the last point, and
+after a short or aborted end they are written as soon as the end event reaches
+the write stage. The flags are:
+
+- short and aborted (see Profile end),
+- error column seen, when an accepted column of the profile had ``rx_error``
+  set,
+- trigger (see Trigger),
+- restart, on the first profile written after a FIFO reset or an overflow,
+- the profile sequence number modulo 128, which counts accepted profiles since
+  the datapath reset, starting at 0.
+
+Because a datapath reset also resets the FIFO, the first profile after any
+reset carries the restart flag. The bit layout of both words is given in
+*Fogbank-LTP interface*, section Host words.
+
+FIFO
+~~~~
+
+fb_out_fifo is an asynchronous FIFO from ``clk_core`` to the host domain with
+64 entries of 17 bits (frame bit and word). It takes one write per core cycle
+and gives up to two reads per host cycle, which is 100 Mword/s at 50 MHz.
+
+The write pointer is a 7-bit Gray count that advances by at most one per core
+cycle and is synchronized into ``host_clk`` by two flops. The read side reads
+one or two entries per host cycle, so its full pointer can step by two. Only
+``read_pointer[6:1]`` is sent back, in Gray code, because it advances by at most
+one per host cycle. The write side therefore counts a pair of which one word
+has been read as occupied. Its occupancy count is also the value reported in
+FIFO_PEAK.
+
+The depth follows from the worst backlog of a profile that starts with the FIFO
+empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Contribution
+     - Entries
+     - Running total
+   * - Rate difference over the columns, 2,048 x (1 - 100/102.4)
+     - 48
+     - 48
+   * - Trailer words written after the last point
+     - 2
+     - 50
+   * - Write pointer synchronization, reads start up to three host cycles
+       (60 ns) late
+     - 6
+     - 56
+   * - Read pointer synchronization, the write side sees reads up to three core
+       cycles (29.3 ns) late, which can hide two host reads of two words
+     - 4
+     - 60
+   * - Half-read pair counted as occupied
+     - 1
+     - 61
+
+The peak count is at most 61 of the 64 entries. The three spare entries cover a
+host clock up to 0.15% slow. The sum assumes that the FIFO has drained when the
+next profile starts. At the sensor's profile period the host drains the backlog
+within about 65 of the 512 blanking cycles.
+
+Overflow and restart
+~~~~~~~~~~~~~~~~~~~~
+
+A write into a full FIFO drops the word and sets STATUS.fifo_overflow. From then
+on the write side discards everything, trailer words included, up to the next
+point with the frame bit set. After a reset of either FIFO side the write side
+discards in the same way. The first profile written after either event carries
+the restart flag in its trailer.
+
+Host port
+---------
+
+The host port sends two FIFO words per ``host_clk`` cycle on 16 data pads with
+two qualifiers, all through DDR output cells.
+
+- Word A is driven during the high phase that follows a rising ``host_clk``
+  edge and word B during the low phase.
+- ``host_valid`` is 1 in a slot that carries a word and 0 in an empty slot. In
+  an empty slot ``host_frame`` and ``host_data`` are also 0.
+- ``host_frame`` is 1 on the first point of a profile.
+- When only one word is available it goes in slot A and slot B is empty.
+- The trailer words T0 and T1 follow the profile's last point in the same
+  stream.
+
+``host_fclk`` is forwarded from an ``fb_ddr_out`` cell with constant inputs (1
+in the high phase, 0 in the low phase), so it is edge-aligned with the data and
+has the same path as the data pads. It rises when word A is launched and falls
+when word B is launched. It keeps running while the host domain is in reset.
+
+Host-side timing
+~~~~~~~~~~~~~~~~
+
+A write at ``clk_core`` edge W updates the Gray write pointer. The first
+``host_clk`` rising edge after W, h1, samples it in the first synchronizer flop
+and the edge h1 + T in the second (T = 20 ns). At edge h1 + 2T the read logic
+sees the pointer and registers up to two words into the output pair. Word A
+appears on the pads during the high phase after that edge and word B during the
+low phase.
+
+For a word written into an empty FIFO, the pad time is therefore
+``t_pad = h1 + 2T`` with h1 in ``(t_W, t_W + T]``. The write edge lies in
+``[t_pad - 3T, t_pad - 2T)``, and its latest possible value is the last
+``clk_core`` edge before ``t_pad - 2T``. The testbench cannot see the FIFO write
+port and uses this bound on the first point of each profile, which is written
+into a FIFO that blanking has drained, to measure the pipeline latency.
+
+SPI slave and register file
+---------------------------
+
+The SPI slave (``fb_spi_slave``) runs in mode 0 on ``spi_sclk``, MSB first, up
+to 10 MHz. The register file (``fb_regs``) runs on ``clk_core``. The frames,
+the register map and the pin timing are specified in *Fogbank-LTP interface*.
+
+- A write takes 16 clocks, a command byte with bit 7 set and a data byte.
+- A read takes 24 clocks, a command byte with bit 7 clear, one dummy byte and
+  the data byte on ``spi_miso``.
+- ``spi_miso`` changes on falling edges of ``spi_sclk``, and the first data bit
+  is driven after the falling edge that ends the dummy byte. It is 0 while
+  ``spi_csn`` is high, during the command and dummy bytes, and after the data
+  byte.
+- Clocks beyond a complete frame are ignored. A transfer with fewer clocks than
+  its command needs is ignored. A read is performed once its command byte is
+  complete, so a read cut short after 8 clocks still latches a counter's high
+  byte into its shadow.
+
+Handshake
+~~~~~~~~~
+
+A completed command (address and data of a write, or the address of a read) is
+copied into a holding register that ``spi_csn`` does not clear. A request toggle
+then hands it to ``clk_core`` through a two-flop synchronizer, and ``fb_regs``
+performs the access as a one-cycle pulse (``cmd_valid``). An acknowledge toggle
+returns through two ``spi_sclk`` flops that ``spi_csn`` does not clear either.
+The holding register is overwritten only after the acknowledge has returned. A
+command that completes while the previous one is still being handed over is
+dropped, so a write is lost and a read returns the previous response.
+
+The core side takes a command within four core cycles (about 40 ns) of the
+``spi_sclk`` edge that completes it, and the SPI side sees the acknowledge two
+rising ``spi_sclk`` edges later. The next command completes at least eight
+rising edges later, so a host that keeps the frame lengths never meets the busy
+case.
+
+The read response (``rsp_data``) is held stable from the cycle after the access
+until the next one. The SPI side loads it at the falling edge that ends the
+dummy byte, at least 750 ns after the request, so it crosses without a
+synchronizer.
+
+Armed flop
+~~~~~~~~~~
+
+The shift logic is held in reset asynchronously while ``rst_n`` is low, while
+``spi_csn`` is high, and while the armed flop is clear. The armed flop is
+cleared by ``rst_n`` and set by the falling edge of ``spi_csn``. A transfer that
+is in progress when ``rst_n`` rises is therefore ignored up to the next fall of
+``spi_csn``, and the first transfer that starts after the reset works in full.
+The shift logic is never released by a synchronizer on ``spi_sclk``, because
+that clock stops between transfers. In test mode the armed flop is bypassed by
+a mux and the shift logic is reset from ``rst_n`` alone.
+
+Resets
+------
+
+All resets are asserted asynchronously. Each clock domain leaves reset through
+a two-flop synchronizer (``fb_reset_sync``) on its clock, except the SPI
+shift logic, which is released by ``spi_csn`` as described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - configuration registers, CTRL, the datapath, counters and STATUS, the
+       host domain, both FIFO sides, the SPI shift logic, holding register and
+       handshake (the sweep runs after the release)
+     - SRAM contents, which the sweep overwrites
+   * - CTRL.core_reset
+     - the ``clk_core`` datapath while the bit is 1 (ingest, state store,
+       predict, association and continuity registers, Kalman pipes, format,
+       trigger pending flag, sequence number, counters, shadows, STATUS, the
+       FIFO write side and, through the FIFO rule, the host side), and the
+       receiver through ``rx_rst_n``. The sweep restarts when the bit is
+       cleared.
+     - configuration registers, CTRL, IRQ_ENABLE, the SPI slave and handshake
+   * - CTRL.host_reset
+     - the host domain while the bit is 1, and through the FIFO rule the FIFO
+       write side
+     - the datapath, registers, counters and STATUS
+   * - FIFO side
+     - both FIFO sides (the write side then discards up to the next profile
+       start)
+     - everything outside the FIFO
+
+A reset of either FIFO side is asserted asynchronously into the other side and
+released there through that side's synchronizer. ``rx_rst_n`` is low while
+the datapath is in reset or RX_CTRL.rx_reset is 1.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 100 ns. Assertion is asynchronous, so each
+flop that ``rst_n`` clears takes its reset value without a clock edge, and the
+synchronizers then hold each domain for two edges of its clock after
+``rst_n`` rises. The minimum is chosen so that the reset also spans the slowest
+clocked release that it starts. The host reset synchronizer takes two
+``host_clk`` periods (40 ns), and the FIFO write side, which the cross-reset
+holds until the host side is out of reset, follows two core cycles later, 59.5
+ns in all. 100 ns covers this with margin and is ten core cycles, more than the
+nine edges from the receiver pins to the FIFO. The SPI side needs no minimum
+length, because it is cleared asynchronously and released by the next fall of
+``spi_csn``. Shorter pulses clear the same flops, but they are outside the
+specification and are not verified.
+
+The soft resets are register bits. A bit is set by one SPI write and cleared by
+the next, and the second write completes at least 16 ``spi_sclk`` periods after
+the first, so each soft reset lasts at least 1.6 us, more than 160 core cycles. That is
+far more than the 59.5 ns that the FIFO cross-reset needs. A FIFO-side reset
+lasts as long as the reset that causes it.
+
+Ports during reset
+~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset.
+
+- The receiver interface accepts no column while the datapath is in reset, and
+  no profile until the sweep that follows has ended.
+- The host port drives ``host_valid`` at 0 (and ``host_frame`` and
+  ``host_data`` at 0) while either FIFO side is in reset.
+- The SPI slave ignores the bus while ``rst_n`` is low and up to the next fall
+  of ``spi_csn`` after it rises. The register file leaves reset two core
+  cycles after ``rst_n`` rises, long before the first command after the reset
+  can complete (eight ``spi_sclk`` periods), so no SPI command reaches the
+  registers while they are in reset. The soft resets leave the SPI slave and
+  registers working, which is how the bits are cleared.
+- ``irq`` is 0 while the datapath is in reset, because STATUS is cleared.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Clock
+     - Mode
+     - Period
+     - Source
+   * - ``clk_core``
+     - func
+     - 9.765625 ns
+     - pad on the south side beside the receiver pads, also ``rx_clk``
+   * - ``host_clk``
+     - func
+     - 20 ns
+     - pad at the east end of the north side
+   * - ``spi_sclk``
+     - func
+     - 100 ns
+     - pad on the north side
+   * - ``host_fclk``
+     - func
+     - 20 ns
+     - generated on the ``host_fclk`` port from ``host_clk``
+   * - ``clk_core``
+     - shift, capture
+     - 40 ns
+     - pad, with the host and SPI domains switched to it
+
+The three functional clocks are mutually asynchronous, and so are ``rst_n``,
+``trigger`` and ``irq``. Setup uncertainty is 3% of each period and hold
+uncertainty 50 ps.
+
+``fb_clock_mux`` selects ``clk_core`` for the host domain and for the SPI
+domain when ``test_mode`` is 1. The SPI flops that drive ``spi_miso`` use the
+falling edge of the selected SPI clock.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``trigger``
+     - pad to ``clk_core``
+     - two-flop synchronizer, rising edge detect
+   * - FIFO write pointer
+     - ``clk_core`` to host
+     - 7-bit Gray, two flops
+   * - FIFO read pair pointer
+     - host to ``clk_core``
+     - ``read_pointer[6:1]`` in Gray, two flops
+   * - FIFO entries
+     - ``clk_core`` to host
+     - written before the pointer that exposes them
+   * - SPI request
+     - SPI to ``clk_core``
+     - toggle and two flops, with the holding register stable while pending
+   * - SPI acknowledge
+     - ``clk_core`` to SPI
+     - toggle, two flops
+   * - SPI read response
+     - ``clk_core`` to SPI
+     - stable for at least 750 ns before it is sampled
+   * - resets
+     - ``rst_n``, soft resets
+     - asynchronous assertion, two-flop release per domain
+
+``rx_locked`` and the other receiver outputs are synchronous to ``clk_core``
+and need no synchronizer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``fb_clock_gate``, with ``SCE``
+on ``scan_en``. They cover the pipeline groups, the FIFO entries and the
+register writes. Each gate is enabled by the valid bits of its stage, so
+the pipes drain into blanking. A profile-level blanking enable would freeze the
+tail of the pipe, as it would the SRAM write-backs.
+
+Clock tree
+~~~~~~~~~~
+
+Latency is measured from the clock pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sink
+     - Target
+     - Limit
+   * - ``rx_clk`` pin of the receiver
+     - 1.2 ns
+     - 1.7 ns
+   * - every flop and SRAM on ``clk_core``
+     - 3.0 ns +/- 0.4 ns
+     - 3.5 ns
+
+Skew is limited to 0.8 ns, with the receiver's registers counted at ``rx_clk``
+arrival plus 1.8 ns (its fixed internal tree), so they sit in the middle of the
+window. Because the receiver outputs may change 1.8 ns after ``rx_clk``, the 68
+captures in fb_ingest fail hold by up to 0.8 ns with derates at these targets.
+They have more than 6 ns of setup slack, so hold is met with delay cells at
+fb_ingest's inputs or by clocking those flops early within the window.
+
+The far east sinks are 2.5 mm from the pad. The ``clk_core`` tree is a designed
+trunk on Metal4 and Metal5 with placed buffers, followed by local trees.
+
+``host_clk`` is balanced over the east DDR cells and ``host_fclk``. The DDR
+cells abut their pads, and the ``host_clk`` leaves to them match within 50 ps.
+Pad rise and fall mismatch into the board load, with derates, takes about
+0.5 ns of the 0.9 ns that setup uncertainty leaves of the host port window, so
+the rest of the path has little room.
+
+Test
+----
+
+The design has four scan chains, balanced within 5%. They shift at 25 MHz on
+``clk_core`` with ``test_mode`` at 1, enter on ``host_data[3:0]`` and leave on
+``host_data[7:4]``. In test mode the pads of ``host_data[3:0]`` are inputs, the
+host and SPI domains run on ``clk_core``, and all asynchronous resets come
+directly from ``rst_n``. No chain ends on the first stage of a synchronizer.
+
+In the RTL each chain is empty. ``scan_out[i]`` is driven from ``scan_in[i]``
+by one kit buffer (``sg13g2_buf_1 u_scan_out_<i>``), and the flow replaces it
+with the stitched flops.
+
+Floorplan
+---------
+
+The floorplan below is drawn for NUM_HYP = 2. The outline is set from the
+measured cell area at RTL freeze, and the figures here rest on an
+estimate of 0.8 mm2 of cells after scan, clock tree and repair (about 32,000
+cells, about 4,500 flops, 1,150 of them in the FIFO).
+
+Pad ring
+~~~~~~~~
+
+The package is a 72-lead QFN. The pads are 80 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Side
+     - Pads
+     - Order
+   * - south
+     - 18
+     - west to east: AVSS_0, ``rx_lvds_p[0]``, ``rx_lvds_n[0]`` to
+       ``rx_lvds_p[4]``, ``rx_lvds_n[4]``, AVDD_0, AVSS_1, ``clk_core``, VDD,
+       VSS, IOVDD, IOVSS
+   * - west
+     - 17
+     - south to north: AVDD_1, ``rx_lvds_p[5]``, ``rx_lvds_n[5]`` to
+       ``rx_lvds_p[8]``, ``rx_lvds_n[8]``, VDD, VSS, VDD, VSS, VDD, VSS,
+       IOVDD, IOVSS
+   * - north
+     - 16
+     - west to east: VDD, VSS, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``spi_sclk``, ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``trigger``,
+       ``irq``, IOVDD, IOVSS, VDD, VSS, ``host_clk``
+   * - east
+     - 21
+     - north to south: IOVDD, IOVSS, ``host_data[15]`` to ``host_data[8]``,
+       ``host_frame``, ``host_fclk``, ``host_valid``, ``host_data[7]`` to
+       ``host_data[0]``
+
+The 22 receiver pads lie along the receiver's south edge (13 x 80 um =
+1,040 um) and west edge (9 x 80 um = 720 um). The supply pairs are six VDD/VSS
+pairs and four IOVDD/IOVSS pairs. AVDD and AVSS reach only the receiver and
+their pads.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Item
+     - Size
+     - Derivation
+   * - Pad ring, bond pads and seal ring
+     - 320 um per side
+     -
+   * - Core margin inside the ring
+     - 17.5 um per side
+     -
+   * - Receiver ``slink_rx``
+     - 1,040 x 720 um
+     - black box, south-west corner
+   * - Receiver with keep-out
+     - 1,070 x 750 um, 0.80 mm2
+     - 30 um on its north and east edges
+   * - SRAM at R90
+     - 385.37 x 685.49 um
+     - LEF size 685.49 x 385.37, rotated
+   * - SRAM with halos
+     - 420.37 x 725.49 um
+     - 5 um on the pin edge, 30 um on the opposite edge, 20 um top and
+       bottom
+   * - SRAM pair (one bank of one hypothesis)
+     - 890.74 x 725.49 um
+     - two macros with pin edges facing a 60 um channel
+   * - SRAM block, four pairs two by two
+     - 1,781.5 x 1,451.0 um
+     -
+   * - Blocked area
+     - 3.24 mm2
+     - eight SRAMs with halos 2.44 mm2, receiver with keep-out 0.80 mm2
+   * - Free area needed
+     - 1.54 mm2
+     - 0.8 mm2 / 0.52
+   * - Core side from utilization
+     - 2,187 um
+     - sqrt(1.54 + 3.24) mm
+   * - Core height floor
+     - 2,201 um
+     - receiver with keep-out (750 um) under the SRAM block (1,451 um)
+   * - First floorplan core
+     - 2,275 x 2,275 um
+     - die 2,950 um minus 2 x 320 um and 2 x 17.5 um
+
+Utilization is the cell area over the core left after the SRAMs, their halos
+and the receiver with its keep-out, and its target is 52%. The rows between
+the pin-edge halos, 50 um of each 60 um channel, count as free area. The first floorplan uses a 2.95 mm
+die, which holds the SRAM block above the receiver with 74 um to spare under
+the north pads and leaves a 493.5 um strip along the east edge. At the
+estimated cell area it reaches only 41% (52% would need 1.0 mm2 of cells).
+
+At RTL freeze the core side is recomputed from the measured cell area with the
+same sum. It cannot go below the height floor, and where the floor binds the
+core is made narrower, keeping the die near square. NUM_HYP = 3 adds two pairs
+and needs a larger outline.
+
+Placement
+~~~~~~~~~
+
+The receiver sits in the south-west corner with its 84 interface pins facing
+east into fb_ingest. Its keep-out holds no cell and no wire of ours except the
+straight connections to its pins, and nothing of ours goes over it.
+
+The macros stand at R90, which their LEF allows, so each has its pins on a
+vertical edge. Two macros form a pair with their pin edges facing a channel of
+placement rows that holds the pair's capture, address and write registers. The
+four pairs stand two by two above the receiver, in the 1,525 um of height that
+the first floorplan leaves there. Without the rotation only three pairs fit at
+this die size. The kit's DRC is run on a small layout holding one rotated
+macro before the floorplan depends on it.
+
+fb_ingest, fb_predict, fb_assoc and the Kalman pipes fill the band east of the
+receiver and the channels. fb_format, fb_out_fifo and fb_host_port take the
+strip along the east edge, and fb_spi_slave and fb_regs sit under the north
+pads.
+
+The SRAMs block Metal1 to Metal4, so signals cross a macro only on Metal5
+(horizontal), which also carries the SRAM power straps. Signals use Metal1 to
+Metal5, and the power grid uses TopMetal1 and TopMetal2. SRAM power pins on
+Metal4 are reached from Metal5 straps. Static IR drop is limited to 3% on each
+rail, and the grid straps and supply pads stay within the DC electromigration
+limits of the technology LEF.
