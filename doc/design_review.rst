@@ -172,6 +172,17 @@ that covers the case.
        map must be checked with the package house before the outline freezes
        (open).
      - floorplan script and its CI check (pads per side)
+   * - F1
+     - moderate
+     - Found while writing the model. With the claim order h = 0, 1, 2 the
+       direct hypothesis always claims first, so the secondary hypothesis can
+       never change an output word. After the direct track is lost, it
+       re-spawns on the strongest candidate even when that is the reflection
+       that the secondary hypothesis tracks.
+     - Active hypotheses claim before inactive ones. An inactive direct
+       hypothesis then spawns from what the active secondary leaves.
+     - test=review (columns 200 to 231: the direct line is lost for two
+       profiles while the reflection stays, then returns weaker than it)
 
 Open items
 ----------
