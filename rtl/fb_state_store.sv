@@ -1,0 +1,130 @@
+module fb_state_store #(
+  parameter int NUM_HYP = 2
+) (
+  input  logic                     clk_core,
+  input  logic                     core_rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     rd_valid,
+  input  logic [10:0]              rd_index,
+  output logic [NUM_HYP-1:0][63:0] rd_word,
+
+  input  logic [NUM_HYP-1:0]       wr_valid,
+  input  logic [NUM_HYP-1:0][10:0] wr_index,
+  input  logic [NUM_HYP-1:0][63:0] wr_word,
+
+  output logic                     sweep_busy
+);
+
+  // clear sweep
+  logic [9:0] sweep_address;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_busy <= 1'b1;
+      sweep_address <= 10'd0;
+    end else if (sweep_busy) begin
+      sweep_address <= sweep_address + 10'd1;
+      if (sweep_address == 10'd1023) begin
+        sweep_busy <= 1'b0;
+      end
+    end
+  end
+
+  // bank select (edges 2 and 3)
+  logic [1:0] read_bank;
+  logic [1:0] capture_bank;
+  logic       capture_select;
+  logic       select_word;
+
+  assign read_bank[0] = rd_valid & ~rd_index[10];
+  assign read_bank[1] = rd_valid & rd_index[10];
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_bank <= 2'd0;
+      capture_select <= 1'b0;
+      select_word <= 1'b0;
+    end else begin
+      capture_bank <= read_bank;
+      capture_select <= rd_index[10];
+      select_word <= capture_select;
+    end
+  end
+
+  for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
+    logic [1:0][63:0] capture_word;
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic [63:0] read_data;
+      logic        capture_clk;
+      logic        write_hit;
+      logic        write_load;
+      logic        write_clk;
+      logic        write_enable;
+      logic [9:0]  write_address;
+      logic [63:0] write_data;
+
+      fb_sram_2p u_sram_low (
+        .clk_core     (clk_core),
+        .read_enable  (read_bank[b]),
+        .read_address (rd_index[9:0]),
+        .read_data    (read_data[31:0]),
+        .write_enable (write_enable),
+        .write_address(write_address),
+        .write_data   (write_data[31:0])
+      );
+
+      fb_sram_2p u_sram_high (
+        .clk_core     (clk_core),
+        .read_enable  (read_bank[b]),
+        .read_address (rd_index[9:0]),
+        .read_data    (read_data[63:32]),
+        .write_enable (write_enable),
+        .write_address(write_address),
+        .write_data   (write_data[63:32])
+      );
+
+      // read data goes straight into flops at the macro pins
+      fb_clock_gate u_capture_gate (
+        .clk        (clk_core),
+        .enable     (capture_bank[b]),
+        .test_enable(scan_en),
+        .gated_clk  (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        capture_word[b] <= read_data;
+      end
+
+      // write register (edge 11)
+      // the last write-backs of a profile fall in blanking, so port a is enabled
+      // by the write valid and the sweep alone
+      assign write_hit = wr_valid[h] & (wr_index[h][10] == 1'(b));
+      assign write_load = sweep_busy | write_hit;
+
+      always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          write_enable <= 1'b0;
+        end else begin
+          write_enable <= write_load;
+        end
+      end
+
+      fb_clock_gate u_write_gate (
+        .clk        (clk_core),
+        .enable     (write_load),
+        .test_enable(scan_en),
+        .gated_clk  (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        write_address <= sweep_busy ? sweep_address : wr_index[h][9:0];
+        write_data <= sweep_busy ? 64'd0 : wr_word[h];
+      end
+    end
+
+    assign rd_word[h] = select_word ? capture_word[1] : capture_word[0];
+  end
+
+endmodule
