@@ -72,8 +72,6 @@ library (slink_rx_slow_1p08V_125C) {
 
   cell (slink_rx) {
     area : 748800;
-    dont_touch : true;
-    dont_use : true;
     interface_timing : true;
 
     pg_pin (VDD) {
