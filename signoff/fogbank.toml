@@ -1,6 +1,10 @@
 include = "signoff/fogbank.limits.toml"
 design = "design.json"
 
+# spi_csn is driven by the spi master from the same clock as spi_sclk, 10 to 90 ns after a rising
+# edge, and the armed flop is clocked by its fall.
+related_clocks = [["spi_sclk", "spi_csn"]]
+
 [files]
 synth = "build/flow/results/1_synth.v"
 odb = "build/flow/results/final.odb"
@@ -42,3 +46,108 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# crossings, in test mode first
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode takes every asynchronous reset straight from rst_n, and the tester moves rst_n only while clk_core is stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the spi side takes rst_n without a synchronizer because spi_sclk stops between transfers; spi_sclk is idle while rst_n rises, and the shift logic then stays in reset until the fall of spi_csn sets armed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through fb_reset_sync in clk_core and host_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.host_soft_reset", "u_core.u_clock_reset.u_core_reset.second_stage"]
+modes = ["func"]
+reason = "host soft reset and datapath reset from clk_core, asserted into the host reset synchronizer and released by it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_host_reset.second_stage"]
+modes = ["func"]
+reason = "host side reset, asserted into the fifo write side reset synchronizer and released by it, so both fifo sides clear together"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trigger"]
+reason = "asynchronous camera trigger pin, two flops into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.write_gray", "u_core.u_fifo.write_pointer"]
+reason = "Gray write pointer into host_clk; synthesis merges its top bit with the binary pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.read_pair_gray"]
+reason = "Gray read pair pointer into clk_core, moves at most once per host cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.g_entry*"]
+reason = "fifo words, read by host_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.request"]
+reason = "request toggle of the spi command handshake into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_write", "u_core.u_spi.hold_addr", "u_core.u_spi.hold_data"]
+reason = "spi holding register, stable until acknowledged and taken by clk_core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.acknowledge"]
+reason = "acknowledge toggle of the spi command handshake into spi_sclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.rsp_data"]
+reason = "read data held from the cycle after the command, loaded by spi_sclk once the synchronized acknowledge shows the handshake idle"
+
+# timing cases
+# spi_csn clocks the armed flop on its fall and shares the spi clock's period and margin.
+[[timing.clock]]
+name = ["spi_csn"]
+modes = ["func"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 3.0]
+
+# Tester budgets for the pins that the specification gives none in test mode.
+[[timing.port]]
+name = ["host_clk", "spi_sclk", "spi_csn", "spi_mosi"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["host_frame", "host_valid", "spi_miso", "irq"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_host_data_*/pad", "u_pad_host_frame/pad", "u_pad_host_valid/pad", "u_pad_host_fclk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the 8 pF board load lies above the output pads' Liberty max_capacitance and inside their delay tables"
+
+[[timing.analog_port]]
+name = ["rx_lvds_p*", "rx_lvds_n*"]
+reason = "sub-LVDS inputs, joined through analog pads to the receiver alone and timed inside it"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after synthesis between host_data[3:0] and the scan_out buffers on host_data[7:4], which keep their functional values while test_mode and scan_en are low"

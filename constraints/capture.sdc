@@ -1,0 +1,61 @@
+# clocks
+# In test mode the host and spi domains run on clk_core through the clock muxes.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# scan capture
+# test_mode selects clk_core for every domain, bypasses the reset synchronizers and turns
+# host_data[3:0] into scan inputs. scan_en is low, so the clock gates follow their enables and
+# every flop takes its functional input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The test mux holds the forwarded clock pad low in test mode.
+set_case_analysis 0 [get_ports host_fclk]
+
+# board drivers and loads
+set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
+set_load 8 [get_ports *]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_max_fanout 8 [current_design]
+
+# The receiver and the kit's analog pad have the same tables at every corner, so they are
+# derated as views that exist at the typical corner only.
+set typical_only [get_lib_cells {*/slink_rx */sg13g2_IOPadAnalog}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+source /opt/signoff/sdc.tcl
+
+# tester ports
+set tester [at_mean_arrival clk_core]
+set tester_inputs [get_ports {host_data[*] host_clk spi_sclk spi_csn spi_mosi}]
+set scan_outputs [get_ports {host_data[*]}]
+set_input_delay {*}$tester -min 0.0 $tester_inputs
+set_input_delay {*}$tester -max 16.0 $tester_inputs
+set_output_delay {*}$tester -min 0.0 $scan_outputs
+set_output_delay {*}$tester -max 16.0 $scan_outputs
+
+# spi_miso leaves a falling-edge flop in every mode, so the other outputs are strobed 10 ns
+# before the next rising edge.
+set tester_outputs [get_ports {host_frame host_valid spi_miso irq}]
+set_output_delay {*}$tester -min 0.0 $tester_outputs
+set_output_delay {*}$tester -max 10.0 $tester_outputs
+
+# asynchronous inputs
+# Every reset follows rst_n directly in test mode, and the tester moves it only while the clock
+# is stopped, so it is bounded to one test period without a removal check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# trigger still enters through its synchronizer, bounded to one test period.
+set trigger_first [get_pins u_core.u_trigger_sync.first_stage*/D]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports trigger] -to $trigger_first
+set_false_path -hold -from [get_ports trigger] -to $trigger_first
