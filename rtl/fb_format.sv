@@ -21,9 +21,9 @@ module fb_format (
 
   localparam logic [2:0] TRAILER_STATUS = 3'b111;
 
-  // The end event leaves fb_ingest one cycle after the last column, and that column's point
-  // arrives here five cycles later. T0 is sent six cycles after the event, right behind the point.
-  localparam int TRAILER_DELAY = 6;
+  // T0 takes the slot of a point whose column was at the receiver pins in the cycle that ends the
+  // profile. The end event arrives five cycles ahead of that slot.
+  localparam int TRAILER_DELAY = 5;
 
   // trailer timing
   logic [TRAILER_DELAY:0] end_delay;

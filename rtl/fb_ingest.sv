@@ -82,6 +82,7 @@ module fb_ingest (
   logic lock_lost;
   logic timed_out;
   logic profile_end;
+  logic full_end;
   logic sop_dropped;
 
   assign allowed = enable & ~sweep_busy;
@@ -92,7 +93,7 @@ module fb_ingest (
   assign lock_lost = profile_open & ~locked_q;
   assign timed_out = profile_open & ~accepted & (idle_cycles == 6'(END_GAP));
   assign profile_end = last_column | lock_lost | timed_out;
-  assign sop_dropped = valid_q & sop_q & ~profile_start;
+  assign sop_dropped = valid_q & sop_q & allowed & ~profile_start;
 
   // column outputs
   assign col_valid = accepted;
@@ -164,8 +165,11 @@ module fb_ingest (
   end
 
   // profile end and events
+  // A normal end is reported one cycle after the column of index 2047, when the profile state
+  // already holds it. Every end then leaves at the same distance from the cycle that ends the profile.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      full_end <= 1'b0;
       end_valid <= 1'b0;
       end_flags <= 5'd0;
       end_columns <= 12'd0;
@@ -179,18 +183,19 @@ module fb_ingest (
       ev_trigger <= 1'b0;
       ev_profile_done <= 1'b0;
     end else begin
-      end_valid <= profile_end;
-      end_flags <= {1'b0, profile_trigger, profile_error | (column_continue & error_q), lock_lost, timed_out & ~lock_lost};
-      end_columns <= column_count + 12'(column_continue);
+      full_end <= last_column;
+      end_valid <= full_end | lock_lost | timed_out;
+      end_flags <= {1'b0, profile_trigger, profile_error, lock_lost, timed_out & ~lock_lost};
+      end_columns <= column_count;
       ev_profile <= profile_start;
       ev_drop_column <= valid_q & ~accepted;
       ev_drop_profile <= sop_dropped;
       ev_aborted <= lock_lost;
       ev_short <= timed_out & ~lock_lost;
-      ev_overlong <= valid_q & ~sop_q & after_full;
+      ev_overlong <= valid_q & ~sop_q & locked_q & after_full;
       ev_rx_error <= accepted & error_q;
-      ev_trigger <= trigger_pulse;
-      ev_profile_done <= profile_end;
+      ev_trigger <= profile_start & trigger_pending;
+      ev_profile_done <= full_end | lock_lost | timed_out;
     end
   end
 

@@ -11,15 +11,12 @@ module fogbank_tb;
   localparam real RESET_MIN = 100.0;
   localparam logic [12:0] PROBE_POSITION = 13'd3000;
 
-  localparam logic [6:0] ADDR_ID = 7'h00;
-  localparam logic [6:0] ADDR_VERSION = 7'h01;
   localparam logic [6:0] ADDR_CTRL = 7'h02;
   localparam logic [6:0] ADDR_STATUS = 7'h03;
   localparam logic [6:0] ADDR_IRQ_ENABLE = 7'h04;
   localparam logic [6:0] ADDR_MEAS_NOISE = 7'h05;
   localparam logic [6:0] ADDR_GATE = 7'h08;
   localparam logic [6:0] ADDR_CONT_LIMIT = 7'h09;
-  localparam logic [6:0] ADDR_MISS_LIMIT = 7'h0C;
   localparam logic [6:0] ADDR_RX_CFG_HI = 7'h0E;
   localparam logic [6:0] ADDR_RX_CTRL = 7'h0F;
   localparam logic [6:0] ADDR_RX_STATUS = 7'h10;
@@ -42,12 +39,6 @@ module fogbank_tb;
   localparam int STATUS_RX_ERROR = 5;
   localparam int STATUS_TRIGGER = 6;
   localparam int STATUS_DONE = 7;
-
-  localparam int FLAG_SHORT = 0;
-  localparam int FLAG_ABORTED = 1;
-  localparam int FLAG_ERROR = 2;
-  localparam int FLAG_TRIGGER = 3;
-  localparam int FLAG_RESTART = 4;
 
   typedef logic [67:0] line_queue_t [$];
   typedef logic [16:0] word_queue_t [$];
@@ -303,7 +294,6 @@ module fogbank_tb;
   // edge, so it is at the receiver pins from core edge core_edge + 1 on.
   logic [67:0] receiver_queue [$];
   logic idle_locked = 1'b1;
-  longint lines_streamed = 0;
   int ignored_starts = 0;
 
   always @(negedge clk_core) begin
@@ -311,7 +301,6 @@ module fogbank_tb;
     if (receiver_queue.size() > 0) begin
       line = receiver_queue.pop_front();
       idle_locked = line[67];
-      lines_streamed++;
     end else begin
       line = {idle_locked, 67'h0};
     end
@@ -869,6 +858,8 @@ module fogbank_tb;
       fail($sformatf("R10: FIFO_PEAK %0d, expected 1 to 61", peak));
     if (status[STATUS_OVERFLOW])
       fail("R10: STATUS.fifo_overflow set by the workload");
+    if (status !== frame_status)
+      fail($sformatf("workload: STATUS %02h, expected %02h", status, frame_status));
   endtask
 
   // STATUS against the expected bits, then irq for each bit alone and the clear of each bit
@@ -1136,6 +1127,7 @@ module fogbank_tb;
     expect_register(ADDR_MEAS_NOISE, 8'h6B, "write with spi_csn released at 10 ns hold");
     expect_register(ADDR_CONT_LIMIT, 8'h11, "second write with spi_csn released at 10 ns hold");
     run_probe(16, "spi, probe at the end");
+    print_latency();
   endtask
 
   // columns that meet the end of a reset may or may not be counted, so after traffic across
@@ -1754,8 +1746,10 @@ module fogbank_tb;
       spi_read(ADDR_FIFO_PEAK, peak);
       spi_read(ADDR_STATUS, status);
       $display("CASE R10 review stream: FIFO peak %0d of 64, STATUS %02h", peak, status);
-      if (peak > 64 || status[STATUS_OVERFLOW])
+      if (peak > 61 || status[STATUS_OVERFLOW])
         fail($sformatf("R10: FIFO_PEAK %0d, STATUS %02h", peak, status));
+      if (status !== frame_status)
+        fail($sformatf("review: STATUS %02h, expected %02h", status, frame_status));
     end
 
     $display("CASE R3 SPI write in the first transfer after rst_n, spi_csn released at 10 ns hold");
