@@ -339,9 +339,9 @@ class Framer:
 
         # column
         if valid:
-            if sop and locked:
+            if sop:
                 spaced = self.last_accept is None or cycle - self.last_accept >= START_SPACING
-                if spaced and not self.open:
+                if locked and spaced and not self.open:
                     self.open = True
                     self.accepting = True
                     self.index = 0

@@ -1,4 +1,6 @@
-module fogbank (
+module fogbank #(
+  parameter int NUM_HYP = 2
+) (
   input  wire        clk_core,
   input  wire        host_clk,
   input  wire        rst_n,
@@ -150,7 +152,9 @@ module fogbank (
   );
 
   // core
-  fb_core u_core (
+  fb_core #(
+    .NUM_HYP(NUM_HYP)
+  ) u_core (
     .clk_core  (clk_core_in),
     .host_clk  (host_clk_in),
     .rst_n     (rst_n_in),

@@ -915,7 +915,57 @@ module fogbank_tb;
     locked_low_start();
     aborted_and_short_together();
     enable_cleared_mid_profile();
+
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_CORE_RESET);
+    datapath_reset_state();
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    idle_cycles(900);
+    wait_sweep_done("framing");
+    frame_mode = FRAME_RUN;
+    continuity_across_gap();
     check_counters("framing, added cases");
+  endtask
+
+  function automatic logic [67:0] single_column(bit first, logic [12:0] position);
+    return {1'b1, 1'b1, first, 1'b0, 48'h0, 3'd6, position};
+  endfunction
+
+  // The continuity check compares with the previous accepted column, so cycles without
+  // rx_valid inside a profile must not clear it. The second profile runs with a tighter
+  // limit, so the step of 30 at column 5 fails there and the track coasts.
+  task automatic continuity_across_gap();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+    $display("CASE framing: continuity check across cycles without rx_valid");
+    for (int pass = 0; pass < 2; pass++) begin
+      lines.delete();
+      expected.delete();
+      for (int i = 0; i < 10; i++) begin
+        lines.push_back(single_column(i == 0, i < 5 ? 13'd3000 : 13'd3030));
+        if (i == 4 && pass == 1)
+          for (int gap = 0; gap < 3; gap++)
+            lines.push_back({1'b1, 67'h0});
+        if (pass == 0)
+          expected.push_back({i == 0, 3'd2, i < 5 ? 13'd3000 : 13'd3030});
+        else if (i == 5)
+          expected.push_back({1'b0, 3'd4, 13'd3030});
+        else
+          expected.push_back({i == 0, 3'd1, i < 5 ? 13'd3000 : 13'd3030});
+      end
+      expected.push_back(trailer_flags(1'b1, 1'b0, 1'b0));
+      expected.push_back({1'b0, 3'b111, 1'b1, 12'd10});
+      profile_sequence++;
+      restart_pending = 1'b0;
+      if (pass == 1)
+        write_register(ADDR_CONT_LIMIT, 8'd20);
+      idle_cycles(40);
+      mark = host_words.size();
+      stream(lines);
+      wait_quiet(60, 300);
+      void'(compare_words($sformatf("continuity across a gap, profile %0d", pass), mark, expected));
+    end
+    write_register(ADDR_CONT_LIMIT, 8'h20);
   endtask
 
   task automatic locked_low_start();
@@ -1116,6 +1166,7 @@ module fogbank_tb;
         expect_register(ADDR_STATUS, status, $sformatf("STATUS after clearing bit %0d", b));
       end
     frame_status = 8'h00;
+    counter_widths();
     status_set_while_cleared();
 
     spi_cut_short();
@@ -1128,6 +1179,46 @@ module fogbank_tb;
     expect_register(ADDR_CONT_LIMIT, 8'h11, "second write with spi_csn released at 10 ns hold");
     run_probe(16, "spi, probe at the end");
     print_latency();
+  endtask
+
+  // 300 one-column profiles move PROFILES past its low byte and the sequence number past
+  // 127 twice, 260 starts with rx_locked low saturate DROP_PROFILES, and 65,600 columns
+  // without a start saturate DROP_COLS
+  task automatic counter_widths();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+    $display("CASE spi: counter widths, shadows and the sequence number");
+    idle_cycles(40);
+    mark = host_words.size();
+    for (int p = 0; p < 300; p++) begin
+      probe_lines(1, lines);
+      probe_words(1, expected);
+      for (int i = 0; i < 40; i++)
+        lines.push_back({1'b1, 67'h0});
+    end
+    stream(lines);
+    wait_quiet(60, 400);
+    void'(compare_words("300 one-column profiles", mark, expected));
+    check_counters("after 300 profiles");
+
+    lines.delete();
+    for (int i = 0; i < 260; i++)
+      lines.push_back({1'b0, 1'b1, 1'b1, 1'b0, 48'h0, 3'd7, PROBE_POSITION});
+    lines.push_back({1'b1, 67'h0});
+    stream(lines);
+    expect_register(ADDR_DROP_PROFILES, 8'hFF, "DROP_PROFILES saturated");
+    check_counters("after 260 dropped profiles");
+
+    lines.delete();
+    for (int i = 0; i < 65600; i++)
+      lines.push_back({1'b1, 1'b1, 1'b0, 1'b0, 48'h0, 3'd7, PROBE_POSITION});
+    stream(lines);
+    expect_register(ADDR_DROP_COLS_LO, 8'hFF, "DROP_COLS_LO saturated");
+    expect_register(ADDR_DROP_COLS_HI, 8'hFF, "DROP_COLS_HI saturated");
+    check_counters("after 65,600 dropped columns");
+    write_register(ADDR_STATUS, 8'hFF);
+    frame_status = 8'h00;
   endtask
 
   // columns that meet the end of a reset may or may not be counted, so after traffic across
@@ -1201,6 +1292,14 @@ module fogbank_tb;
     expect_configuration("after transfers cut short");
     write_register(ADDR_MEAS_NOISE, 8'h2E);
     expect_register(ADDR_MEAS_NOISE, 8'h2E, "full write after transfers cut short");
+
+    $display("CASE spi: clocks beyond the end of a frame");
+    spi_transfer({40'h0, 8'h85, 8'h44, 8'h89}, 24, in_bits);
+    shadow[ADDR_MEAS_NOISE] = 8'h44;
+    spi_transfer({32'h0, 8'h05, 24'hFFFFFF}, 32, in_bits);
+    if (in_bits[15:8] !== 8'h44 || in_bits[7:0] !== 8'h00 || in_bits[31:16] !== 16'h0000)
+      fail($sformatf("read of 32 clocks returned %08h, expected 00004400", in_bits[31:0]));
+    expect_configuration("after frames with extra clocks");
   endtask
 
   // rst_n pulses inside a long transfer whose later bytes form valid write commands
@@ -1357,6 +1456,28 @@ module fogbank_tb;
     if (irq !== 1'b0)
       fail("irq high after clearing STATUS");
     write_register(ADDR_IRQ_ENABLE, 8'h00);
+
+    $display("CASE trigger held high over two profiles marks the first only");
+    align_free();
+    trigger = 1'b1;
+    trigger_pending = 1'b1;
+    idle_cycles(10);
+    run_probe(64, "first profile while trigger is held high");
+    run_probe(64, "second profile while trigger is held high");
+    trigger = 1'b0;
+    idle_cycles(10);
+    run_probe(64, "profile after trigger fell");
+
+    $display("CASE several trigger edges before one start mark it once");
+    pulse_trigger();
+    #50;
+    pulse_trigger();
+    #50;
+    pulse_trigger();
+    idle_cycles(10);
+    run_probe(64, "profile after three trigger edges");
+    run_probe(64, "profile after the marked one");
+    write_register(ADDR_STATUS, 8'hFF);
   endtask
 
   task automatic test_host();

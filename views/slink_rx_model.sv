@@ -1,6 +1,4 @@
-module slink_rx
-  import slink_rx_pkg::*;
-(
+module slink_rx (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        rx_enable,
@@ -14,6 +12,8 @@ module slink_rx
   input  logic [8:0]  rx_lvds_p,
   input  logic [8:0]  rx_lvds_n
 );
+
+  import slink_rx_pkg::*;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
