@@ -149,4 +149,10 @@ module fb_out_fifo (
   assign rd_word_a = rd_valid_a ? first_word : 17'd0;
   assign rd_word_b = rd_valid_b ? second_word : 17'd0;
 
+  // each Gray pointer moves by at most one bit per edge of its own clock
+  write_gray_step: assert property (@(posedge clk_core) disable iff (!fifo_wr_rst_n)
+    $countones(write_gray ^ $past(write_gray)) <= 1);
+  read_pair_gray_step: assert property (@(posedge host_clk_g) disable iff (!host_rst_n)
+    $countones(read_pair_gray ^ $past(read_pair_gray)) <= 1);
+
 endmodule

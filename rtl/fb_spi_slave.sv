@@ -172,4 +172,9 @@ module fb_spi_slave (
     .q    (acknowledge_sync)
   );
 
+  // The MISO register holds zero until the response is loaded at the end of the dummy byte,
+  // so the release of its reset by spi_csn has a second spi period (multicycle in func.sdc).
+  miso_quiet_until_response: assert property (@(negedge spi_clk_g) disable iff (!shift_rst_n)
+    bit_count < DUMMY_END |-> shift_out == 8'd0);
+
 endmodule
