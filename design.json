@@ -36,7 +36,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets", "+test=framing", "+test=spi", "+test=host", "+test=review"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=framing", "+test=spi", "+test=host", "+test=review", "+test=tracking", "+test=testmode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fogbank_model.py",

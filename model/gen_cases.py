@@ -221,10 +221,161 @@ def framing_case():
     return [(model.ADDR_CTRL, 0x01)], stream
 
 
+def tracks_case():
+    rng = random.Random(4)
+    stream = Stream(rng)
+    limit = 20
+    writes = [
+        (model.ADDR_CONT_LIMIT, limit),
+        (model.ADDR_MISS_LIMIT, 0x01),
+        (model.ADDR_CTRL, 0x01),
+    ]
+
+    def slots(*entries):
+        # entries are (slot, strength, position)
+        row = [(0, 0)] * model.SLOTS
+        for slot, strength, position in entries:
+            row[slot] = (strength, position)
+        return row
+
+    # Each column is given as its rows in three profiles. The first profile spawns, the second
+    # keeps the secondary hypothesis and retires the direct one (MISS_LIMIT 1), and the third
+    # shows the secondary through the claim order.
+    columns = []
+    empty = (slots(), slots(), slots())
+
+    # continuity of the secondary at the limit, from a stored point with bit 1 clear
+    for group in range(64):
+        base = 1000 + 16 * group
+        test = base + (-limit, -limit - 1, limit, limit + 1)[group % 4]
+        columns.append((slots((0, 7, 4000)), slots(), slots((1, 3, 6000))))
+        columns.append((slots((0, 7, 4000), (2, 3, base)), slots((2, 7, base)),
+                        slots((2, 7, base), (1, 3, 6000))))
+        columns.append((slots((0, 7, 4000), (3, 3, test)), slots((3, 7, test)),
+                        slots((3, 7, test), (0, 3, 6000))))
+
+    # candidates just below the prediction of the direct hypothesis, in every slot and
+    # against a farther candidate in each other slot
+    for slot in range(model.SLOTS):
+        for offset in range(1, 8):
+            for ranked in (False, True):
+                z = 2000 + 40 * (slot * 7 + offset) + (20 if ranked else 0)
+                other = (slot + 1 + offset % 3) % model.SLOTS
+                test = [(slot, 6, z - offset)]
+                if ranked:
+                    test.append((other, 6, z + offset + 1))
+                columns.append(empty)
+                columns.append((slots((slot, 7, z)), slots((slot, 7, z)), slots(*test)))
+
+    # the same below the prediction of the secondary, seen in the spawn of the direct one
+    for slot in range(model.SLOTS):
+        for offset in range(1, 8):
+            for ranked in (False, True):
+                y = 5200 + 40 * (slot * 7 + offset) + (20 if ranked else 0)
+                other = (slot + 1 + offset % 3) % model.SLOTS
+                if ranked:
+                    test = [(slot, 7, y - offset), (other, 3, y + offset + 1)]
+                else:
+                    test = [(slot, 7, y - offset)]
+                columns.append(empty)
+                columns.append((slots((other, 7, 7800), (slot, 3, y)), slots((slot, 7, y)),
+                                slots(*test)))
+
+    stream.idle(40)
+    for profile in range(3):
+        for index, rows in enumerate(columns):
+            stream.fixed_column(rows[profile], sop=1 if index == 0 else 0)
+        stream.idle(40)
+    return writes, stream
+
+
+def stress_columns(rng, profiles, count):
+    """Per-column tracks that drive the fixed-point fields into saturation."""
+    plans = []
+    for column in range(count):
+        kind = column % 8
+        pace = 1 + (column // 8) % 7
+        plans.append((kind, pace, rng.randint(0, 6), rng.randint(-3, 3)))
+
+    rows = []
+    for n in range(profiles):
+        row = []
+        for kind, pace, coasts, jitter in plans:
+            if kind == 0:
+                # accelerating into position 0
+                z = 6 * pace - pace * n * (n + 1) // 2
+            elif kind == 1:
+                # accelerating into position 8191
+                z = 8185 - 6 * pace + pace * n * (n + 1) // 2
+            elif kind == 2:
+                z = 1500 + pace * n * (n + 1) // 2
+            elif kind == 3:
+                z = 6500 - pace * n * (n + 1) // 2
+            elif kind in (4, 5):
+                # spawn, a run of coasts, then a point near the prediction
+                cycle = n % (coasts + 3)
+                z = None if 0 < cycle <= coasts + 1 else 4000 + 3 * jitter * (cycle + 1)
+            elif kind == 6:
+                z = 2500 + rng.randint(-30, 30) * pace
+            else:
+                z = 7000 + rng.randint(-2, 2) if n % 3 else None
+            if z is None:
+                row.append([])
+            else:
+                row.append([(max(0, min(8191, z)), 7)])
+        rows.append(row)
+    return rows
+
+
+def stress_case(writes, seed):
+    rng = random.Random(seed)
+    stream = Stream(rng)
+    rows = stress_columns(rng, 40, 112)
+    stream.idle(40)
+    for row in rows:
+        # an empty column between tracks clears the continuity check
+        for index, found in enumerate(row):
+            stream.column(found, sop=1 if index == 0 else 0)
+            stream.column([])
+        stream.idle(40)
+    return writes, stream
+
+
+def stress_high_case():
+    return stress_case([
+        (model.ADDR_MEAS_NOISE, 0x00),
+        (model.ADDR_PROC_NOISE_POS, 0x00),
+        (model.ADDR_PROC_NOISE_VEL, 0xFF),
+        (model.ADDR_GATE, 0xFF),
+        (model.ADDR_CONT_LIMIT, 0xFF),
+        (model.ADDR_P00_INIT, 0xFF),
+        (model.ADDR_P11_INIT, 0xFF),
+        (model.ADDR_MISS_LIMIT, 0x07),
+        (model.ADDR_CTRL, 0x01),
+    ], 5)
+
+
+def stress_low_case():
+    return stress_case([
+        (model.ADDR_MEAS_NOISE, 0xFF),
+        (model.ADDR_PROC_NOISE_POS, 0xFF),
+        (model.ADDR_PROC_NOISE_VEL, 0x00),
+        (model.ADDR_GATE, 0xFF),
+        (model.ADDR_CONT_LIMIT, 0x00),
+        (model.ADDR_P00_INIT, 0x00),
+        (model.ADDR_P11_INIT, 0x01),
+        (model.ADDR_MISS_LIMIT, 0x00),
+        (model.ADDR_CTRL, 0x01),
+    ], 6)
+
+
 CASES = [
     ("workload", workload_case),
     ("review", review_case),
     ("framing", framing_case),
+    ("tracks", tracks_case),
+    ("stress_high", stress_high_case),
+    ("stress_low", stress_low_case),
 ]
 
 

@@ -57,6 +57,10 @@ module fogbank_tb;
   logic spi_csn = 1'b1;
   logic spi_mosi = 1'b0;
   logic trigger = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_driven = 1'b0;
+  logic [3:0] scan_drive = 4'h0;
   wire spi_miso;
   wire irq;
   wire [15:0] host_data;
@@ -66,12 +70,15 @@ module fogbank_tb;
   wire [8:0] rx_lvds_p = 9'h000;
   wire [8:0] rx_lvds_n = 9'h000;
 
+  // host_data[3:0] are scan inputs in test mode and released otherwise
+  assign host_data[3:0] = scan_driven ? scan_drive : 4'bzzzz;
+
   fogbank dut (
     .clk_core(clk_core),
     .host_clk(host_clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .spi_sclk(spi_sclk),
     .spi_csn(spi_csn),
     .spi_mosi(spi_mosi),
@@ -1480,12 +1487,91 @@ module fogbank_tb;
     write_register(ADDR_STATUS, 8'hFF);
   endtask
 
+  // the write side counts from the FIFO reset, so 62 points and two trailer words fill the
+  // FIFO to exactly 64 entries without a write into a full FIFO
+  task automatic fifo_exactly_full();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+    $display("CASE FIFO filled to its last entry while host_clk is stopped");
+    write_register(ADDR_STATUS, 8'hFF);
+    frame_status = 8'h00;
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_HOST_RESET);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    restart_pending = 1'b1;
+    idle_cycles(40);
+    host_running = 1'b0;
+    idle_cycles(10);
+    mark = host_words.size();
+    probe_lines(62, lines);
+    probe_words(62, expected);
+    stream(lines);
+    idle_cycles(60);
+    host_running = 1'b1;
+    wait_quiet(60, 400);
+    void'(compare_words("profile that filled the FIFO", mark, expected));
+    expect_register(ADDR_STATUS, 8'h00, "STATUS.fifo_overflow after a FIFO filled without overflow",
+                    8'(1 << STATUS_OVERFLOW));
+    expect_register(ADDR_FIFO_PEAK, 8'd64, "FIFO_PEAK of a full FIFO");
+    run_probe(16, "profile after the full FIFO");
+  endtask
+
+  // rst_n falls 2 ns into a slot that carries a word with all position bits set, so the slot
+  // must read empty at its sampling point. Columns still tracking a probe coast at its position.
+  task automatic reset_inside_slot();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+    int stop;
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_CORE_RESET);
+    datapath_reset_state();
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    idle_cycles(900);
+    wait_sweep_done("rst_n inside a slot");
+    frame_mode = FRAME_RUN;
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("CASE rst_n asserted inside slot %s of a busy host port", phase == 0 ? "A" : "B");
+      lines.delete();
+      expected.delete();
+      idle_cycles(40);
+      mark = host_words.size();
+      for (int i = 0; i < 300; i++) begin
+        lines.push_back({1'b1, 1'b1, i == 0, 1'b0, 48'h0, 3'd7, 13'h1FFF});
+        expected.push_back(column_active[i] ? {i == 0, 3'd3, PROBE_POSITION} : {i == 0, 3'd2, 13'h1FFF});
+      end
+      queue_lines(lines);
+      idle_cycles(150);
+      if (phase == 0)
+        @(posedge host_fclk);
+      else
+        @(negedge host_fclk);
+      #2;
+      rst_n = 1'b0;
+      datapath_reset_state();
+      shadow_reset();
+      counts_exact = 1'b0;
+      #1;
+      forbid_valid("rst_n was asserted inside a slot, until the next profile starts");
+      #(RESET_MIN - 1.0);
+      rst_n = 1'b1;
+      wait_lines_sent();
+      idle_cycles(50);
+      stop = host_words.size();
+      if (stop == mark)
+        fail("no word of the profile before rst_n");
+      void'(compare_prefix($sformatf("profile cut by rst_n inside slot %0d", phase), mark, stop, expected));
+      check_after_reset($sformatf("rst_n inside slot %0d", phase));
+    end
+  endtask
+
   task automatic test_host();
     start_datapath("host");
     run_probe(COLUMNS, "host: first full profile");
     host_clock_stop("host");
     host_reset_mid_profile("host");
     trigger_marks_next_profile();
+    fifo_exactly_full();
+    reset_inside_slot();
     print_latency();
   endtask
 
@@ -1894,6 +1980,139 @@ module fogbank_tb;
     print_latency();
   endtask
 
+  // tracking cases
+  task automatic test_tracking();
+    string names [3] = '{"tracks", "stress_high", "stress_low"};
+    int mark;
+    bit found;
+    foreach (names[i]) begin
+      if (i > 0)
+        chip_reset(RESET_MIN);
+      run_case(names[i], mark, found);
+    end
+  endtask
+
+  // test mode
+  // the clock muxes switch while both of their inputs are low, so the switch makes no edge
+  task automatic wait_clocks_low();
+    realtime host_fall;
+    forever begin
+      @(negedge host_clk);
+      host_fall = $realtime;
+      @(negedge clk_core);
+      if ($realtime - host_fall < HOST_PERIOD / 2.0 - 2.0)
+        break;
+    end
+    #0.5;
+  endtask
+
+  // The chains are empty in RTL and stitched in the netlist, so each scan output must repeat
+  // its input after a fixed number of shift clocks, found from the first word that comes out.
+  localparam int SCAN_FLUSH = 2400;
+  localparam int SCAN_WORDS = 64;
+
+  task automatic check_scan_path();
+    logic [3:0] pattern [SCAN_WORDS];
+    logic [3:0] seen [$];
+    int delay;
+    foreach (pattern[n])
+      pattern[n] = (n == 0) ? 4'hF : 4'($urandom_range(0, 15));
+    scan_en = 1'b1;
+    for (int n = 0; n < 2 * SCAN_FLUSH + SCAN_WORDS; n++) begin
+      @(negedge clk_core);
+      seen.push_back(host_data[7:4]);
+      scan_drive = (n >= SCAN_FLUSH && n < SCAN_FLUSH + SCAN_WORDS) ? pattern[n - SCAN_FLUSH] : 4'h0;
+    end
+    scan_en = 1'b0;
+
+    for (int chain = 0; chain < 4; chain++) begin
+      delay = -1;
+      for (int n = SCAN_FLUSH; n < seen.size() && delay < 0; n++)
+        if (seen[n][chain] === 1'b1)
+          delay = n - SCAN_FLUSH;
+      if (delay < 0) begin
+        fail($sformatf("scan chain %0d: nothing came out of host_data[%0d]", chain, chain + 4));
+        continue;
+      end
+      $display("CASE test mode: scan chain %0d output follows its input by %0d clk_core cycles", chain, delay);
+      for (int n = 0; n < SCAN_WORDS; n++)
+        if (seen[SCAN_FLUSH + delay + n][chain] !== pattern[n][chain])
+          fail($sformatf("scan chain %0d: bit %0d out %b, in %b", chain, n,
+                         seen[SCAN_FLUSH + delay + n][chain], pattern[n][chain]));
+    end
+  endtask
+
+  // In test mode the shift logic runs on clk_core from the release of rst_n, so the first 16
+  // rising edges after the release carry one write frame.
+  task automatic test_mode_write(logic [6:0] address, logic [7:0] data);
+    logic [15:0] frame;
+    frame = {1'b1, address, data};
+    @(negedge clk_core);
+    spi_csn = 1'b0;
+    spi_mosi = frame[15];
+    #1;
+    rst_n = 1'b1;
+    for (int i = 14; i >= 0; i--) begin
+      @(negedge clk_core);
+      spi_mosi = frame[i];
+    end
+    @(negedge clk_core);
+    spi_mosi = 1'b0;
+    spi_csn = 1'b1;
+    shadow[address] = data & register_mask(address);
+  endtask
+
+  task automatic test_testmode();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+    logic [7:0] peak;
+    logic [7:0] status;
+
+    $display("CASE test mode: scan inputs to scan outputs");
+    capture_enabled = 1'b0;
+    wait_clocks_low();
+    test_mode = 1'b1;
+    scan_driven = 1'b1;
+    check_scan_path();
+    wait_clocks_low();
+    rst_n = 1'b0;
+    datapath_reset_state();
+    shadow_reset();
+    #(RESET_MIN);
+
+    $display("CASE test mode: SPI write and a profile with the host and SPI domains on clk_core");
+    test_mode_write(ADDR_CTRL, CTRL_ENABLE);
+    idle_cycles(1100);
+    frame_mode = FRAME_RUN;
+    probe_lines(300, lines);
+    probe_words(300, expected);
+    stream(lines);
+    idle_cycles(100);
+
+    // the host side has read every word on clk_core, so none is left for the pads
+    wait_clocks_low();
+    test_mode = 1'b0;
+    scan_driven = 1'b0;
+    capture_enabled = 1'b1;
+    mark = host_words.size();
+    idle_cycles(100);
+    if (host_words.size() != mark)
+      fail($sformatf("test mode: %0d words left in the FIFO after test mode", host_words.size() - mark));
+    expect_register(ADDR_CTRL, CTRL_ENABLE, "test mode: CTRL written by the frame on clk_core");
+    spi_read(ADDR_STATUS, status);
+    if (status !== frame_status)
+      fail($sformatf("test mode: STATUS %02h, expected %02h", status, frame_status));
+    check_counters("test mode");
+
+    // two words read per clk_core cycle outpace the writes, so the FIFO never backs up
+    spi_read(ADDR_FIFO_PEAK, peak);
+    $display("CASE test mode: FIFO peak %0d, STATUS %02h", peak, status);
+    if (peak == 0 || peak > 12)
+      fail($sformatf("test mode: FIFO_PEAK %0d with the host side on clk_core, expected 1 to 12", peak));
+    run_probe(64, "first profile after test mode");
+  endtask
+
   // main
   initial begin : main
     realtime limit;
@@ -1925,6 +2144,8 @@ module fogbank_tb;
       "host": test_host();
       "resets": test_resets();
       "review": test_review();
+      "tracking": test_tracking();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
