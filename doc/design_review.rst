@@ -33,7 +33,7 @@ that covers the case.
      - Predictions at 1,000 and 1,012 with gates of 16 and candidates at 1,007
        and 1,020. Both hypotheses want 1,007, the secondary coasts although
        1,020 is in its gate, and it keeps retiring.
-     - Candidates are ranked per hypothesis at edge 6. The direct hypothesis
+     - Candidates are ranked per hypothesis at edge 7. The direct hypothesis
        claims first and the secondary takes its nearest unclaimed candidate,
        then each is checked for continuity.
      - test=review (shared nearest candidate), model comparison in

@@ -94,36 +94,42 @@ Edge n is the n-th rising edge of ``clk_core`` after that.
      - fb_state_store
      - read data, registered at the SRAM pins with no logic in between
    * - 4
-     - fb_predict
-     - unpacked fields, ``p'``, ``P00'``, ``P01'``, ``P11'``
+     - fb_state_store
+     - word of the addressed bank, selected and registered once more
    * - 5
      - fb_predict
-     - ``S``, gate threshold ``T``, candidate offsets ``|d_k|``
+     - unpacked fields, ``p'``, ``P00'``, ``P01'``, ``P11'``
    * - 6
+     - fb_predict
+     - ``S``, gate threshold ``T``, candidate offsets ``|d_k|``
+   * - 7
      - fb_assoc
      - gated mask and distance ranking per hypothesis, strength ranking for
        spawning
-   * - 7
+   * - 8
      - fb_assoc
      - claim, continuity check, action, output point
-   * - 8
+   * - 9
      - fb_format
      - point moved toward the east side
-   * - 9
+   * - 10
      - fb_format
      - point written to fb_out_fifo
 
-The latency from the receiver pins to the FIFO write port is 9 cycles for all
-columns. The camera's trigger logic allows 12, so three cycles are left for
-repeater stages that placement may need.
+The latency from the receiver pins to the FIFO write port is 10 cycles for all
+columns. The camera's trigger logic allows 12. Edge 4 is a repeater stage that
+the first placement called for: the capture flops stand at the pins of SRAM
+pairs up to a millimetre apart, and the bank select, the wire to the
+prediction logic and the prediction did not fit one cycle together. Two cycles
+are left for further repeater stages.
 
-fb_kalman (one per hypothesis) works from edge 5 to the write-back. The updated
-state word is written through SRAM port A at edge 12, which is also the edge at
+fb_kalman (one per hypothesis) works from edge 6 to the write-back. The updated
+state word is written through SRAM port A at edge 13, which is also the edge at
 which port A latches its address.
 
-Edge 7 is the only loop closed in one cycle. The continuity check of a column
+Edge 8 is the only loop closed in one cycle. The continuity check of a column
 needs the point chosen in the previous column, so the four candidate distances
-to the previous point are compared in parallel and edge 7 holds one compare and
+to the previous point are compared in parallel and edge 8 holds one compare and
 a priority select.
 
 State word and number formats
@@ -274,7 +280,7 @@ wherever it meets an unsigned field.
 Prediction
 ~~~~~~~~~~
 
-Prediction is registered at edge 4. Both position terms have 5 fraction bits.
+Prediction is registered at edge 5. Both position terms have 5 fraction bits.
 The covariance sums are formed with 6 fraction bits and floored back to the
 stored format.
 
@@ -291,7 +297,7 @@ stored format.
 Gating
 ~~~~~~
 
-Gating is registered at edge 5. ``S_raw`` is Q7.4 and takes 11 bits (1 to
+Gating is registered at edge 6. ``S_raw`` is Q7.4 and takes 11 bits (1 to
 1,278). ``T`` is an integer in subpixels squared.
 
 ::
@@ -379,7 +385,7 @@ the lowest slot.
 
 A candidate counts as claimed as soon as a hypothesis takes it, whether or not
 the continuity check then passes. The ranking by distance and by strength is
-done at edge 6 so that edge 7 only has to skip claimed slots.
+done at edge 7 so that edge 8 only has to skip claimed slots.
 
 Continuity
 ~~~~~~~~~~
@@ -527,11 +533,11 @@ aborted.
 
 The end event travels through the pipeline like a column at the pins in the
 cycle that ends the profile, which is the cycle after the column of index 2,047
-for a normal end. T0 reaches the FIFO at edge 9 of that cycle and T1 one edge
+for a normal end. T0 reaches the FIFO at edge 10 of that cycle and T1 one edge
 later. With the last accepted column at the pins in cycle 0, a short end falls
 in cycle 16, and an aborted end no later, because the profile is closed after
-that. Its trailer therefore reaches the FIFO by edges 25 and 26. The earliest
-accepted start is in cycle 32, and its first point reaches the FIFO at edge 41,
+that. Its trailer therefore reaches the FIFO by edges 26 and 27. The earliest
+accepted start is in cycle 32, and its first point reaches the FIFO at edge 42,
 so a trailer always completes before the first point of the earliest accepted
 start.
 
@@ -614,8 +620,8 @@ accepts no profile until it ends. SRAM contents are not trusted after power-up.
 Output formatter and FIFO
 -------------------------
 
-fb_format takes the point of hypothesis 0 from edge 7, moves it east at edge 8
-and writes it to fb_out_fifo at edge 9. One point is written per accepted
+fb_format takes the point of hypothesis 0 from edge 8, moves it east at edge 9
+and writes it to fb_out_fifo at edge 10. One point is written per accepted
 column, and each FIFO entry holds one word and its frame bit. The frame bit is
 1 on the point of index 0 and 0 on all other points and on trailer words.
 
@@ -838,8 +844,8 @@ synchronizers then hold each domain for two edges of its clock after
 clocked release that it starts. The host reset synchronizer takes two
 ``host_clk`` periods (40 ns), and the FIFO write side, which the cross-reset
 holds until the host side is out of reset, follows two core cycles later, 59.5
-ns in all. 100 ns covers this with margin and is ten core cycles, more than the
-nine edges from the receiver pins to the FIFO. The SPI side needs no minimum
+ns in all. 100 ns covers this with margin and is ten core cycles, as many as the
+edges from the receiver pins to the FIFO. The SPI side needs no minimum
 length, because it is cleared asynchronously and released by the next fall of
 ``spi_csn``. Shorter pulses clear the same flops, but they are outside the
 specification and are not verified.

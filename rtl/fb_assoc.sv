@@ -42,7 +42,7 @@ module fb_assoc #(
   localparam logic [2:0] STATUS_COAST_JUMP = 3'd4;
   localparam logic [2:0] STATUS_RETIRE = 3'd5;
 
-  // gating and ranking (edge 6)
+  // gating and ranking (edge 7)
   logic [NUM_HYP-1:0][3:0]      eligible;
   logic [NUM_HYP-1:0][3:0][3:0] ahead;
   logic [NUM_HYP-1:0]           retire;
@@ -222,7 +222,7 @@ module fb_assoc #(
     endcase
   end
 
-  // point and actions (edge 7)
+  // point and actions (edge 8)
   logic point_valid;
   logic point_first;
   logic point_clk;

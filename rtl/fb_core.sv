@@ -216,7 +216,7 @@ module fb_core #(
     .ev_profile_done(ev_profile_done)
   );
 
-  // track state (edges 2 and 3, write at edge 12)
+  // track state (edges 2 to 4, write at edge 13)
   logic [NUM_HYP-1:0][63:0] rd_word;
   logic [NUM_HYP-1:0]       wr_valid;
   logic [NUM_HYP-1:0][10:0] wr_index;

@@ -22,8 +22,8 @@ module fb_format (
   localparam logic [2:0] TRAILER_STATUS = 3'b111;
 
   // T0 takes the slot of a point whose column was at the receiver pins in the cycle that ends the
-  // profile. The end event arrives five cycles ahead of that slot.
-  localparam int TRAILER_DELAY = 5;
+  // profile. The end event arrives six cycles ahead of that slot.
+  localparam int TRAILER_DELAY = 6;
 
   // trailer timing
   logic [TRAILER_DELAY:0] end_delay;

@@ -36,50 +36,50 @@ module fb_kalman (
 
   localparam table_t RECIPROCAL = reciprocal_table();
 
-  logic valid_5;
   logic valid_6;
-  logic valid_8;
+  logic valid_7;
   logic valid_9;
   logic valid_10;
+  logic valid_11;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      valid_5 <= 1'b0;
       valid_6 <= 1'b0;
-      valid_8 <= 1'b0;
+      valid_7 <= 1'b0;
       valid_9 <= 1'b0;
       valid_10 <= 1'b0;
+      valid_11 <= 1'b0;
     end else begin
-      valid_5 <= pred_valid;
-      valid_6 <= valid_5;
-      valid_8 <= act_valid;
-      valid_9 <= valid_8;
+      valid_6 <= pred_valid;
+      valid_7 <= valid_6;
+      valid_9 <= act_valid;
       valid_10 <= valid_9;
+      valid_11 <= valid_10;
     end
   end
 
-  // predicted state (edge 5)
-  logic        clk_5;
-  logic [63:0] state_5;
+  // predicted state (edge 6)
+  logic        clk_6;
+  logic [63:0] state_6;
 
-  fb_clock_gate u_gate_5 (
+  fb_clock_gate u_gate_6 (
     .clk        (clk_core),
     .enable     (pred_valid),
     .test_enable(scan_en),
-    .gated_clk  (clk_5)
+    .gated_clk  (clk_6)
   );
 
-  always_ff @(posedge clk_5) begin
-    state_5 <= pred_word;
+  always_ff @(posedge clk_6) begin
+    state_6 <= pred_word;
   end
 
-  // normalize and table (edge 6)
+  // normalize and table (edge 7)
   logic [3:0]  lead;
   logic [10:0] mantissa;
-  logic        clk_6;
-  logic [63:0] state_6;
-  logic [3:0]  lead_6;
-  logic [10:0] reciprocal_6;
+  logic        clk_7;
+  logic [63:0] state_7;
+  logic [3:0]  lead_7;
+  logic [10:0] reciprocal_7;
 
   always_comb begin
     lead = 4'd0;
@@ -91,26 +91,6 @@ module fb_kalman (
     mantissa = gate_s << (4'd10 - lead);
   end
 
-  fb_clock_gate u_gate_6 (
-    .clk        (clk_core),
-    .enable     (valid_5),
-    .test_enable(scan_en),
-    .gated_clk  (clk_6)
-  );
-
-  always_ff @(posedge clk_6) begin
-    state_6 <= state_5;
-    lead_6 <= lead;
-    reciprocal_6 <= RECIPROCAL[6'(mantissa >> 4)];
-  end
-
-  // gain products (edge 7)
-  logic               clk_7;
-  logic [63:0]        state_7;
-  logic [3:0]         lead_7;
-  logic [20:0]        k0_product_7;
-  logic signed [20:0] k1_product_7;
-
   fb_clock_gate u_gate_7 (
     .clk        (clk_core),
     .enable     (valid_6),
@@ -118,20 +98,40 @@ module fb_kalman (
     .gated_clk  (clk_7)
   );
 
-  logic signed [8:0]  p01_6;
-  logic signed [11:0] reciprocal_signed_6;
-
-  assign p01_6 = state_6[23:15];
-  assign reciprocal_signed_6 = {1'b0, reciprocal_6};
-
   always_ff @(posedge clk_7) begin
     state_7 <= state_6;
-    lead_7 <= lead_6;
-    k0_product_7 <= state_6[33:24] * reciprocal_6;
-    k1_product_7 <= p01_6 * reciprocal_signed_6;
+    lead_7 <= lead;
+    reciprocal_7 <= RECIPROCAL[6'(mantissa >> 4)];
   end
 
-  // gains and innovation (edge 8)
+  // gain products (edge 8)
+  logic               clk_8;
+  logic [63:0]        state_8;
+  logic [3:0]         lead_8;
+  logic [20:0]        k0_product_8;
+  logic signed [20:0] k1_product_8;
+
+  fb_clock_gate u_gate_8 (
+    .clk        (clk_core),
+    .enable     (valid_7),
+    .test_enable(scan_en),
+    .gated_clk  (clk_8)
+  );
+
+  logic signed [8:0]  p01_7;
+  logic signed [11:0] reciprocal_signed_7;
+
+  assign p01_7 = state_7[23:15];
+  assign reciprocal_signed_7 = {1'b0, reciprocal_7};
+
+  always_ff @(posedge clk_8) begin
+    state_8 <= state_7;
+    lead_8 <= lead_7;
+    k0_product_8 <= state_7[33:24] * reciprocal_7;
+    k1_product_8 <= p01_7 * reciprocal_signed_7;
+  end
+
+  // gains and innovation (edge 9)
   logic [20:0]        k0_shifted;
   logic signed [20:0] k1_shifted;
   logic signed [18:0] measured;
@@ -143,10 +143,10 @@ module fb_kalman (
   logic signed [11:0] innovation;
 
   always_comb begin
-    k0_shifted = k0_product_7 >> (lead_7 + 4'd1);
-    k1_shifted = k1_product_7 >>> (lead_7 + 4'd2);
+    k0_shifted = k0_product_8 >> (lead_8 + 4'd1);
+    k1_shifted = k1_product_8 >>> (lead_8 + 4'd2);
     measured = {1'b0, act_position, 5'd0};
-    predicted = {1'b0, state_7[63:46]};
+    predicted = {1'b0, state_8[63:46]};
     residual = measured - predicted;
     update = act_code == ACT_UPDATE;
 
@@ -180,35 +180,35 @@ module fb_kalman (
     end
   end
 
-  logic               clk_8;
-  logic [63:0]        state_8;
-  logic [9:0]         k0_8;
-  logic [10:0]        k0_complement_8;
-  logic signed [11:0] k1_8;
-  logic signed [11:0] innovation_8;
-  logic [1:0]         code_8;
-  logic [12:0]        position_8;
-  logic [10:0]        index_8;
+  logic               clk_9;
+  logic [63:0]        state_9;
+  logic [9:0]         k0_9;
+  logic [10:0]        k0_complement_9;
+  logic signed [11:0] k1_9;
+  logic signed [11:0] innovation_9;
+  logic [1:0]         code_9;
+  logic [12:0]        position_9;
+  logic [10:0]        index_9;
 
-  fb_clock_gate u_gate_8 (
+  fb_clock_gate u_gate_9 (
     .clk        (clk_core),
     .enable     (act_valid),
     .test_enable(scan_en),
-    .gated_clk  (clk_8)
+    .gated_clk  (clk_9)
   );
 
-  always_ff @(posedge clk_8) begin
-    state_8 <= state_7;
-    k0_8 <= k0_gain;
-    k0_complement_8 <= 11'd1024 - {1'b0, k0_gain};
-    k1_8 <= k1_gain;
-    innovation_8 <= innovation;
-    code_8 <= act_code;
-    position_8 <= act_position;
-    index_8 <= act_index;
+  always_ff @(posedge clk_9) begin
+    state_9 <= state_8;
+    k0_9 <= k0_gain;
+    k0_complement_9 <= 11'd1024 - {1'b0, k0_gain};
+    k1_9 <= k1_gain;
+    innovation_9 <= innovation;
+    code_9 <= act_code;
+    position_9 <= act_position;
+    index_9 <= act_index;
   end
 
-  // update products (edge 9)
+  // update products (edge 10)
   logic signed [22:0] position_product;
   logic signed [23:0] velocity_product;
   logic [20:0]        p00_product;
@@ -216,59 +216,59 @@ module fb_kalman (
   logic signed [20:0] p11_product;
   logic signed [10:0] k0_signed;
   logic signed [11:0] k0_complement_signed;
-  logic signed [8:0]  p01_8;
+  logic signed [8:0]  p01_9;
 
   always_comb begin
-    k0_signed = {1'b0, k0_8};
-    k0_complement_signed = {1'b0, k0_complement_8};
-    p01_8 = state_8[23:15];
-    position_product = k0_signed * innovation_8;
-    velocity_product = k1_8 * innovation_8;
-    p00_product = k0_complement_8 * state_8[33:24];
-    p01_product = k0_complement_signed * p01_8;
-    p11_product = k1_8 * p01_8;
+    k0_signed = {1'b0, k0_9};
+    k0_complement_signed = {1'b0, k0_complement_9};
+    p01_9 = state_9[23:15];
+    position_product = k0_signed * innovation_9;
+    velocity_product = k1_9 * innovation_9;
+    p00_product = k0_complement_9 * state_9[33:24];
+    p01_product = k0_complement_signed * p01_9;
+    p11_product = k1_9 * p01_9;
   end
 
-  logic               clk_9;
-  logic [17:0]        p_9;
-  logic signed [11:0] v_9;
-  logic [8:0]         p11_9;
-  logic [2:0]         misses_9;
-  logic [2:0]         hits_9;
-  logic signed [11:0] p_step_9;
-  logic signed [13:0] v_step_9;
-  logic [9:0]         p00_9;
-  logic signed [8:0]  p01_9;
-  logic signed [11:0] p11_step_9;
-  logic [1:0]         code_9;
-  logic [12:0]        position_9;
-  logic [10:0]        index_9;
+  logic               clk_10;
+  logic [17:0]        p_10;
+  logic signed [11:0] v_10;
+  logic [8:0]         p11_10;
+  logic [2:0]         misses_10;
+  logic [2:0]         hits_10;
+  logic signed [11:0] p_step_10;
+  logic signed [13:0] v_step_10;
+  logic [9:0]         p00_10;
+  logic signed [8:0]  p01_10;
+  logic signed [11:0] p11_step_10;
+  logic [1:0]         code_10;
+  logic [12:0]        position_10;
+  logic [10:0]        index_10;
 
-  fb_clock_gate u_gate_9 (
+  fb_clock_gate u_gate_10 (
     .clk        (clk_core),
-    .enable     (valid_8),
+    .enable     (valid_9),
     .test_enable(scan_en),
-    .gated_clk  (clk_9)
+    .gated_clk  (clk_10)
   );
 
   // every product is floored by its shift and fits the kept width
-  always_ff @(posedge clk_9) begin
-    p_9 <= state_8[63:46];
-    v_9 <= state_8[45:34];
-    p11_9 <= state_8[14:6];
-    misses_9 <= state_8[5:3];
-    hits_9 <= state_8[2:0];
-    p_step_9 <= 12'(position_product >>> 10);
-    v_step_9 <= 14'(velocity_product >>> 10);
-    p00_9 <= 10'(p00_product >> 10);
-    p01_9 <= 9'(p01_product >>> 10);
-    p11_step_9 <= 12'(p11_product >>> 9);
-    code_9 <= code_8;
-    position_9 <= position_8;
-    index_9 <= index_8;
+  always_ff @(posedge clk_10) begin
+    p_10 <= state_9[63:46];
+    v_10 <= state_9[45:34];
+    p11_10 <= state_9[14:6];
+    misses_10 <= state_9[5:3];
+    hits_10 <= state_9[2:0];
+    p_step_10 <= 12'(position_product >>> 10);
+    v_step_10 <= 14'(velocity_product >>> 10);
+    p00_10 <= 10'(p00_product >> 10);
+    p01_10 <= 9'(p01_product >>> 10);
+    p11_step_10 <= 12'(p11_product >>> 9);
+    code_10 <= code_9;
+    position_10 <= position_9;
+    index_10 <= index_9;
   end
 
-  // new state word (edge 10)
+  // new state word (edge 11)
   logic signed [19:0] p_wide;
   logic signed [12:0] p11_wide;
   logic signed [19:0] p_sum;
@@ -282,11 +282,11 @@ module fb_kalman (
   logic [63:0]        word;
 
   always_comb begin
-    p_wide = {2'b00, p_9};
-    p11_wide = {4'd0, p11_9};
-    p_sum = p_wide + 20'(p_step_9);
-    v_sum = 15'(v_9) + 15'(v_step_9);
-    p11_difference = p11_wide - 13'(p11_step_9);
+    p_wide = {2'b00, p_10};
+    p11_wide = {4'd0, p11_10};
+    p_sum = p_wide + 20'(p_step_10);
+    v_sum = 15'(v_10) + 15'(v_step_10);
+    p11_difference = p11_wide - 13'(p11_step_10);
 
     if (p_sum < 20'sd0) begin
       p_new = 18'd0;
@@ -312,36 +312,36 @@ module fb_kalman (
       p11_new = p11_difference[8:0];
     end
 
-    if (code_9 == ACT_UPDATE) begin
-      hits_new = (hits_9 == 3'd7) ? 3'd7 : hits_9 + 3'd1;
+    if (code_10 == ACT_UPDATE) begin
+      hits_new = (hits_10 == 3'd7) ? 3'd7 : hits_10 + 3'd1;
       misses_new = 3'd0;
     end else begin
-      hits_new = hits_9;
-      misses_new = misses_9 + 3'd1;
+      hits_new = hits_10;
+      misses_new = misses_10 + 3'd1;
     end
 
-    case (code_9)
-      ACT_UPDATE: word = {p_new, v_new, p00_9, p01_9, p11_new, misses_new, hits_new};
-      ACT_COAST: word = {p_new, v_new, p00_9, p01_9, p11_new, misses_new, hits_new};
-      ACT_SPAWN: word = {position_9, 5'd0, 12'd0, 2'd0, p00_init_cfg, 9'd0, 1'b0, p11_init_cfg, 3'd0, 3'd1};
+    case (code_10)
+      ACT_UPDATE: word = {p_new, v_new, p00_10, p01_10, p11_new, misses_new, hits_new};
+      ACT_COAST: word = {p_new, v_new, p00_10, p01_10, p11_new, misses_new, hits_new};
+      ACT_SPAWN: word = {position_10, 5'd0, 12'd0, 2'd0, p00_init_cfg, 9'd0, 1'b0, p11_init_cfg, 3'd0, 3'd1};
       ACT_CLEAR: word = 64'd0;
     endcase
   end
 
-  logic clk_10;
+  logic clk_11;
 
-  fb_clock_gate u_gate_10 (
+  fb_clock_gate u_gate_11 (
     .clk        (clk_core),
-    .enable     (valid_9),
+    .enable     (valid_10),
     .test_enable(scan_en),
-    .gated_clk  (clk_10)
+    .gated_clk  (clk_11)
   );
 
-  always_ff @(posedge clk_10) begin
-    wr_index <= index_9;
+  always_ff @(posedge clk_11) begin
+    wr_index <= index_10;
     wr_word <= word;
   end
 
-  assign wr_valid = valid_10;
+  assign wr_valid = valid_11;
 
 endmodule

@@ -35,7 +35,7 @@ module fb_predict #(
   output logic [12:0]                  gate_zp
 );
 
-  // column delay to the read data (edges 2 to 4)
+  // column delay to the read data (edges 2 to 5)
   logic        lookup_valid;
   logic        lookup_first;
   logic [78:0] lookup_column;
@@ -44,6 +44,10 @@ module fb_predict #(
   logic        fetch_first;
   logic [78:0] fetch_column;
   logic        fetch_clk;
+  logic        select_valid;
+  logic        select_first;
+  logic [78:0] select_column;
+  logic        select_clk;
   logic        pred_first;
   logic [78:0] pred_column;
   logic        pred_clk;
@@ -54,6 +58,8 @@ module fb_predict #(
       lookup_first <= 1'b0;
       fetch_valid <= 1'b0;
       fetch_first <= 1'b0;
+      select_valid <= 1'b0;
+      select_first <= 1'b0;
       pred_valid <= 1'b0;
       pred_first <= 1'b0;
       gate_valid <= 1'b0;
@@ -63,8 +69,10 @@ module fb_predict #(
       lookup_first <= col_valid & col_first;
       fetch_valid <= lookup_valid;
       fetch_first <= lookup_first;
-      pred_valid <= fetch_valid;
-      pred_first <= fetch_first;
+      select_valid <= fetch_valid;
+      select_first <= fetch_first;
+      pred_valid <= select_valid;
+      pred_first <= select_first;
       gate_valid <= pred_valid;
       gate_first <= pred_first;
     end
@@ -92,7 +100,18 @@ module fb_predict #(
     fetch_column <= lookup_column;
   end
 
-  // prediction (edge 4)
+  fb_clock_gate u_select_gate (
+    .clk        (clk_core),
+    .enable     (fetch_valid),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_column <= fetch_column;
+  end
+
+  // prediction (edge 5)
   logic [NUM_HYP-1:0][63:0] predicted;
 
   always_comb begin
@@ -153,17 +172,17 @@ module fb_predict #(
 
   fb_clock_gate u_pred_gate (
     .clk        (clk_core),
-    .enable     (fetch_valid),
+    .enable     (select_valid),
     .test_enable(scan_en),
     .gated_clk  (pred_clk)
   );
 
   always_ff @(posedge pred_clk) begin
-    pred_column <= fetch_column;
+    pred_column <= select_column;
     pred_word <= predicted;
   end
 
-  // gate and candidate offsets (edge 5)
+  // gate and candidate offsets (edge 6)
   logic [3:0][12:0]             position;
   logic [NUM_HYP-1:0][10:0]     innovation_variance;
   logic [NUM_HYP-1:0][10:0]     threshold;

@@ -31,11 +31,13 @@ module fb_state_store #(
     end
   end
 
-  // bank select (edges 2 and 3)
-  logic [1:0] read_bank;
-  logic [1:0] capture_bank;
-  logic       capture_select;
-  logic       select_word;
+  // bank select (edges 2 to 4)
+  logic [1:0]         read_bank;
+  logic [1:0]         capture_bank;
+  logic               capture_select;
+  logic [NUM_HYP-1:0] select_word;
+  logic               select_valid;
+  logic               select_clk;
 
   assign read_bank[0] = rd_valid & ~rd_index[10];
   assign read_bank[1] = rd_valid & rd_index[10];
@@ -44,13 +46,25 @@ module fb_state_store #(
     if (!core_rst_n) begin
       capture_bank <= 2'd0;
       capture_select <= 1'b0;
-      select_word <= 1'b0;
+      select_word <= '0;
+      select_valid <= 1'b0;
     end else begin
       capture_bank <= read_bank;
       capture_select <= rd_index[10];
-      select_word <= capture_select;
+      select_word <= {NUM_HYP{capture_select}};
+      select_valid <= |capture_bank;
     end
   end
+
+  // The selected word is registered once more (edge 4) because the capture flops sit at
+  // the pins of SRAM pairs up to a millimetre apart, and the prediction after them did not
+  // fit one cycle with that wire.
+  fb_clock_gate u_select_gate (
+    .clk        (clk_core),
+    .enable     (select_valid),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
 
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
     logic [1:0][63:0] capture_word;
@@ -97,7 +111,7 @@ module fb_state_store #(
         capture_word[b] <= read_data;
       end
 
-      // write register (edge 11)
+      // write register (edge 12)
       // the last write-backs of a profile fall in blanking, so port a is enabled
       // by the write valid and the sweep alone
       assign write_hit = wr_valid[h] & (wr_index[h][10] == 1'(b));
@@ -124,7 +138,9 @@ module fb_state_store #(
       end
     end
 
-    assign rd_word[h] = select_word ? capture_word[1] : capture_word[0];
+    always_ff @(posedge select_clk) begin
+      rd_word[h] <= select_word[h] ? capture_word[1] : capture_word[0];
+    end
   end
 
 endmodule
