@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+SIGNOFF_JOBS ?= 8
+CONFIG := signoff/fogbank.toml
+
+FLOW_BUILD ?= build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
+ORFS_NETLIST = $(ORFS_WORK)/results/ihp-sg13g2/fogbank/$(FLOW_VARIANT)/1_2_yosys.v
+FLOW_STAGE = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) flow/run_stage.sh
+
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PLACED := $(FLOW_RESULTS)/5_place.odb
+
+.PHONY: test cases cases-check model-check bench function early \
+        synth scan floorplan pdn place check-floorplan picture r90-drc FORCE
+
+# what CI runs
+test: cases-check model-check function place check-floorplan early
+
+# model and generated cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-check:
+	$(PYTHON) model/check_model.py
+
+# sign-off of the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early: $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# A stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout over a kept build folder reuses the databases.
+$(FLOW_RESULTS)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_synth = flow/config.mk design.json $(DESIGN_FILES) constraints/func.sdc
+INPUTS_scan = flow/2_scan_replace.tcl flow/load.tcl flow/run_stage.sh
+INPUTS_floorplan = flow/3_floorplan.tcl flow/pads.tcl flow/pad_order.tcl views/slink_rx.lef
+INPUTS_pdn = flow/4_pdn.tcl
+INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl constraints/func.sdc
+
+synth: $(FLOW_RESULTS)/1_synth.v
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.inputs
+	mkdir -p $(ORFS_WORK) $(FLOW_RESULTS)
+	rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
+	$(MAKE) -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(ORFS_NETLIST)
+	cp $(ORFS_NETLIST) $@
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/fogbank/$(FLOW_VARIANT)/synth_stat.txt $(FLOW_RESULTS)/1_synth_stat.txt
+
+scan: $(FLOW_RESULTS)/2_scan.odb
+$(FLOW_RESULTS)/2_scan.odb: $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/scan.inputs
+	$(FLOW_STAGE) 2_scan_replace
+
+floorplan: $(FLOW_RESULTS)/3_floorplan.odb
+$(FLOW_RESULTS)/3_floorplan.odb: $(FLOW_RESULTS)/2_scan.odb $(FLOW_RESULTS)/floorplan.inputs
+	$(FLOW_STAGE) 3_floorplan
+
+pdn: $(FLOW_RESULTS)/4_pdn.odb
+$(FLOW_RESULTS)/4_pdn.odb: $(FLOW_RESULTS)/3_floorplan.odb $(FLOW_RESULTS)/pdn.inputs
+	$(FLOW_STAGE) 4_pdn
+
+place: $(PLACED)
+$(PLACED): $(FLOW_RESULTS)/4_pdn.odb $(FLOW_RESULTS)/place.inputs
+	$(FLOW_STAGE) 5_place
+
+check-floorplan: $(PLACED)
+	$(FLOW_STAGE) check_floorplan
+
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/bondpad_70x70.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  $(CURDIR)/views/slink_rx.lef
+
+picture: $(PLACED)
+	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_RESULTS)/5_place.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=runs/placed.png -rd size=600
+
+# kit DRC on one SRAM at R0 and R90
+r90-drc:
+	$(PYTHON_EXE) flow/r90_check.py --extra --out build/r90
+
+FORCE:
+
+# a stage that fails leaves no database behind for make to trust
+.DELETE_ON_ERROR:

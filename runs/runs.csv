@@ -1,0 +1,17 @@
+run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+syn-h2-1,2026-12-22,a00b44b+,synth,,,,,,399088,NUM_HYP=2: 25161 logic cells (buffers and ties aside)
+syn-h3-1,2026-12-22,a00b44b+,synth,,,,,,530326,NUM_HYP=3: 34811 logic cells; nearest 32000
+place-h3-a,2026-12-22,a00b44b+,detailed placement (failed),,,,,,,32 cells stuck in the 20 um gap between pairs; gap blocked
+place-h3-b,2026-12-22,a00b44b+,detailed placement (failed),,,,,,,10 cells beyond the legalizer reach; reach widened
+place-h3-c,2026-12-22,a00b44b+,detailed placement (failed),,,,,,,1 cell in keep-out rows; rows cut
+place-h3-d,2026-12-22,a00b44b+,placement,-1.761,,-0.25,,,,logic spread in the gaps between rows of pairs; gaps blocked
+place-h3-e,2026-12-22,a00b44b+,placement,-3.348,-69.93,-0.24,,,,single tie nets of 5481 and 2321 loads pulled the placer; global route stopped
+place-h3-f,2026-12-22,a00b44b+,placement,0.22,0.00,-0.24,,,,one tie per load and repair_timing; utilization 59.2 %
+place-h3-g,2026-12-22,a00b44b+,placement,-2.315,-100.95,-0.25,,,,ties merged by eights in name order; 341 unconstrained endpoints
+place-h3-h,2026-12-22,a00b44b+,placement,0.80,0.00,-0.24,20152,,661204,ties split in the scan stage; repair_timing idle for clk_core; utilization 54.0 %
+place-h3-i,2026-12-22,a00b44b+,placement,0.80,0.00,-0.25,26205,,661204,Metal5 straps on the SRAM pins in place of via stacks
+syn-h2-2,2026-12-22,d3a2911,synth,,,,,,410283,NUM_HYP=2: 25338 logic cells after the bank-select repeater stage
+syn-h3-2,2026-12-22,d3a2911,synth,,,,,,543032,NUM_HYP=3: 34997 logic cells
+place-h2-j,2026-12-22,d3a2911,placement,0.80,0.00,-0.23,11378,,515578,die 2554 x 2857 um; utilization 53.7 %
+place-h3-j,2026-12-22,d3a2911,placement,0.49,0.00,-0.25,20516,,680313,die 2582 x 3575 um; utilization 54.0 %
+place-h2-l,2026-12-22,(this commit),placement,0.699,0.00,-0.25,6707,,,die 2548 x 2909 um; utilization 54.0 %; all placement and floorplan checks pass; overflow H 2809 V 3898
