@@ -62,7 +62,9 @@ set_output_delay {*}$spi_outside -max 25.0 [get_ports spi_miso]
 
 # The fall of spi_csn, and armed with it, releases the falling-edge MISO register and the MISO
 # gate after the last rising edge before the transfer. MISO carries no data until the command
-# byte is in, so the release is given one more spi period.
+# byte is in, so the release is given one more spi period. The assertion
+# miso_quiet_until_response in fb_spi_slave holds that register at zero until the response
+# is loaded, and every bench run checks it.
 set csn_release [concat [get_ports spi_csn] [get_pins {u_core.u_spi.armed$*/CLK}]]
 set miso_release [concat [get_pins u_core.u_spi.shift_out*/RESET_B] [get_ports spi_miso]]
 set_multicycle_path 2 -setup -from $csn_release -to $miso_release
@@ -77,7 +79,9 @@ set_output_delay -clock host_fclk -clock_fall -min 1.5 $host_ports -add_delay
 
 # Each pad change is checked against the forwarded edge that leaves with it, so setup and hold
 # look at the same edge. The opposite edge keeps its default half-cycle check, which always passes.
-# host_fclk captures nothing but these ports.
+# host_fclk captures nothing but these ports. This is the edge-aligned DDR protocol of the
+# interface document (each word changes with the forwarded edge and is sampled half a period
+# later), which the bench's host receiver samples in the middle of each half-cycle.
 set_multicycle_path 0 -setup -rise_from [get_clocks host_clk] -rise_to [get_clocks host_fclk]
 set_multicycle_path 0 -setup -fall_from [get_clocks host_clk] -fall_to [get_clocks host_fclk]
 set_multicycle_path -1 -hold -rise_from [get_clocks host_clk] -rise_to [get_clocks host_fclk]

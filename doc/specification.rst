@@ -1011,10 +1011,11 @@ with the stitched flops.
 Floorplan
 ---------
 
-The floorplan below is drawn for NUM_HYP = 2. The outline is set from the
-measured cell area at RTL freeze, and the figures here rest on an
-estimate of 0.8 mm2 of cells after scan, clock tree and repair (about 32,000
-cells, about 4,500 flops, 1,150 of them in the FIFO).
+The floorplan below is drawn for NUM_HYP = 2, the size that the chip ships
+with. The plan's figures rested on an estimate of 0.8 mm2 of cells after scan,
+clock tree and repair. The floorplan script (flow/3_floorplan.tcl) recomputes
+the outline from the measured cell area after scan replacement at every run,
+and the outline is fixed from it at RTL freeze.
 
 Pad ring
 ~~~~~~~~
@@ -1112,10 +1113,33 @@ die, which holds the SRAM block above the receiver with 74 um to spare under
 the north pads and leaves a 493.5 um strip along the east edge. At the
 estimated cell area it reaches only 41% (52% would need 1.0 mm2 of cells).
 
-At RTL freeze the core side is recomputed from the measured cell area with the
-same sum. It cannot go below the height floor, and where the floor binds the
-core is made narrower, keeping the die near square. NUM_HYP = 3 adds two pairs
-and needs a larger outline.
+The script makes the same sum with the measured area. It cannot go below the
+height floor, and where the floor binds the core is made narrower. With the
+first synthesized netlist (25,338 logic cells, 515,578 um2 of cells after
+scan replacement and tie splitting) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Measured floorplan (NUM_HYP = 2)
+   * - Core
+     - 1,872.48 x 2,233.98 um
+   * - Free core
+     - 0.992 mm2, used at 52.0% by the cells after scan
+   * - Die
+     - 2,548 x 2,909 um (aspect 1.14)
+   * - Placed utilization
+     - 54.0% of the free core, with the buffers of repair_design
+
+NUM_HYP = 3 adds two pairs. The pairs can then stand only two wide and three
+high above the receiver, which gives a 2,582 x 3,575 um die (aspect 1.38) at
+52%, and a near-square arrangement three pairs wide would leave the free core
+at about 35%. This is why the chip ships with NUM_HYP = 2 although its cell
+count (25,338) lies further below the planned 32,000 than NUM_HYP = 3
+(34,997) lies above it. These figures are estimates from placement, before
+the clock tree and routing.
 
 Placement
 ~~~~~~~~~
