@@ -4,6 +4,8 @@ PYTHON_EXE ?= python3
 SIGNOFF_JOBS ?= 8
 CONFIG := signoff/fogbank.toml
 
+NUM_HYP ?= 2
+export NUM_HYP
 FLOW_BUILD ?= build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results
 FLOW_THREADS ?= 8
@@ -45,7 +47,7 @@ early: $(PLACED)
 # a fresh checkout over a kept build folder reuses the databases.
 $(FLOW_RESULTS)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ echo "NUM_HYP=$(NUM_HYP)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_synth = flow/config.mk design.json $(DESIGN_FILES) constraints/func.sdc

@@ -14,6 +14,8 @@ NUM_HYP ?= 2
 export VERILOG_TOP_PARAMS = NUM_HYP $(NUM_HYP)
 
 # macros and pads
+# The pads come from the kit, not the platform: the platform's Liberty has no
+# sg13g2_IOPadAnalog, and its LEF gives the I/O fillers a full obstruction.
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_IO = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist

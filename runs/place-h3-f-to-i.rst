@@ -54,4 +54,4 @@ overflow, H + V        stopped     n/a         20,152      26,205
 stage. The overflow is the sum over the global router's congestion report.
 The Metal5 straps removed the grid of overflow over the SRAMs, but the total
 did not fall, because most of it lies in the channel of the second column of
-pairs (see place-h3-i.rst).
+pairs (see place-j.rst and place-lm.rst).

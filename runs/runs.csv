@@ -15,3 +15,6 @@ syn-h3-2,2026-12-22,d3a2911,synth,,,,,,543032,NUM_HYP=3: 34997 logic cells
 place-h2-j,2026-12-22,d3a2911,placement,0.80,0.00,-0.23,11378,,515578,die 2554 x 2857 um; utilization 53.7 %
 place-h3-j,2026-12-22,d3a2911,placement,0.49,0.00,-0.25,20516,,680313,die 2582 x 3575 um; utilization 54.0 %
 place-h2-l,2026-12-22,e790bcc,placement,0.699,0.00,-0.25,6707,,,die 2548 x 2909 um; utilization 54.0 %; all placement and floorplan checks pass; overflow H 2809 V 3898
+place-h2-k,2026-12-22,d3a2911,detailed placement (stopped),,,,,,515578,30 % density cap in the channels; legalizer had not finished after 10 min
+place-h3-l,2026-12-22,d3a2911,placement,0.609,0.00,-0.23,20338,,680313,50 um routing gap between the keep-out and the array; overflow unchanged
+place-h3-m,2026-12-22,d3a2911,placement,0.609,0.00,-0.23,13408,,680313,0.62 um Metal5 SRAM straps in place of 1.2 um; die 2592 x 3624 um; utilization 54.1 %
