@@ -18,7 +18,9 @@ DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 PLACED := $(FLOW_RESULTS)/5_place.odb
 
 .PHONY: test cases cases-check model-check bench function early \
-        synth scan floorplan pdn place check-floorplan picture r90-drc FORCE
+        synth scan floorplan pdn place check-floorplan cts route final gds \
+        handoff signoff own-checks scan-shift reset-xcheck rx-boundary clock-latency \
+        port-skew picture r90-drc FORCE
 
 # what CI runs
 test: cases-check model-check function place check-floorplan early
@@ -38,7 +40,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -55,6 +57,10 @@ INPUTS_scan = flow/2_scan_replace.tcl flow/load.tcl flow/run_stage.sh
 INPUTS_floorplan = flow/3_floorplan.tcl flow/pads.tcl flow/pad_order.tcl views/slink_rx.lef
 INPUTS_pdn = flow/4_pdn.tcl
 INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl constraints/func.sdc
+INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl constraints/func.sdc
+INPUTS_route = flow/7_route.tcl
+INPUTS_final = flow/8_eco.tcl
+INPUTS_gds = flow/9_gds.sh $(wildcard flow/gds_*.py)
 
 synth: $(FLOW_RESULTS)/1_synth.v
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.inputs
@@ -84,11 +90,69 @@ $(PLACED): $(FLOW_RESULTS)/4_pdn.odb $(FLOW_RESULTS)/place.inputs
 check-floorplan: $(PLACED)
 	$(FLOW_STAGE) check_floorplan
 
+cts: $(FLOW_RESULTS)/6_cts.odb
+$(FLOW_RESULTS)/6_cts.odb: $(PLACED) $(FLOW_RESULTS)/cts.inputs
+	$(FLOW_STAGE) 6_cts
+	$(FLOW_STAGE) 6_cts_timing
+
+route: $(FLOW_RESULTS)/7_route.odb
+$(FLOW_RESULTS)/7_route.odb: $(FLOW_RESULTS)/6_cts.odb $(FLOW_RESULTS)/route.inputs
+	$(FLOW_STAGE) 7_route
+
+final: $(FLOW_RESULTS)/final.odb
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/final.inputs
+	$(FLOW_STAGE) 8_eco
+
+gds: $(FLOW_RESULTS)/final.gds
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/gds.inputs
+	FLOW_BUILD=$(FLOW_BUILD) flow/9_gds.sh
+
+# hand-off views
+# Each Liberty view is written in a session with one corner loaded, so that
+# the fast view does not take the slow corner's delays.
+HANDOFF = build/handoff
+handoff: $(FLOW_RESULTS)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/final.gds $(HANDOFF)/fogbank.gds
+	cp $(FLOW_RESULTS)/final.v $(HANDOFF)/fogbank.v
+	cp $(FLOW_RESULTS)/final.spef $(HANDOFF)/fogbank.spef
+	cp $(FLOW_RESULTS)/final.sdc $(HANDOFF)/fogbank.sdc
+	VIEW=lef VIEW_DIR=$(abspath $(HANDOFF)) $(FLOW_STAGE) flow/write_views.tcl
+	VIEW=slow VIEW_DIR=$(abspath $(HANDOFF)) $(FLOW_STAGE) flow/write_views.tcl
+	VIEW=fast VIEW_DIR=$(abspath $(HANDOFF)) $(FLOW_STAGE) flow/write_views.tcl
+	ls -l $(HANDOFF)
+
+# full sign-off from a clean checkout, then the project's own checks
+SIGNOFF_OUT = build/signoff/full
+signoff: $(FLOW_RESULTS)/final.gds
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) -k own-checks; exit $$(( status || $$? ))
+
 KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LEF)/bondpad_70x70.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
   $(CURDIR)/views/slink_rx.lef
+
+# the project's own checks on the final database
+CHECKS = build/checks
+FINAL_SPEF = --spef $(FLOW_RESULTS)/final.spef
+own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew
+
+scan-shift: $(FLOW_RESULTS)/final.odb
+	scripts/scan_shift/scan_shift.py $(CHECKS)/scan_shift --db $(FLOW_RESULTS)/final.odb --netlist $(FLOW_RESULTS)/final.v
+
+reset-xcheck:
+	scripts/xcheck/reset_xcheck.py $(CHECKS)/xcheck
+
+rx-boundary: $(FLOW_RESULTS)/final.odb
+	FLOW_BUILD=$(FLOW_BUILD) scripts/timing_report.sh rx_boundary --db $(FLOW_RESULTS)/final.odb $(FINAL_SPEF) --out $(CHECKS)/rx_boundary
+
+clock-latency: $(FLOW_RESULTS)/final.odb
+	FLOW_BUILD=$(FLOW_BUILD) scripts/timing_report.sh clock_latency --db $(FLOW_RESULTS)/final.odb $(FINAL_SPEF) --out $(CHECKS)/clock_latency
+
+port-skew: $(FLOW_RESULTS)/final.odb
+	FLOW_BUILD=$(FLOW_BUILD) scripts/timing_report.sh host_port_skew --db $(FLOW_RESULTS)/final.odb $(FINAL_SPEF) --out $(CHECKS)/host_port_skew
 
 picture: $(PLACED)
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_RESULTS)/5_place.def \

@@ -36,14 +36,15 @@ set sram_width [microns [$sram_master getHeight]]
 set sram_height [microns [$sram_master getWidth]]
 set keepout 30.0
 set pin_halo 10.0
-set channel 60.0
+set channel 100.0
 set pair_gap 20.0
 set stack_gap 30.0
 set route_gap 50.0
 set pair_width [expr {2 * $sram_width + 2 * $pin_halo + $channel}]
 set pairs [expr {[llength $srams] / 2}]
-set pair_rows [expr {($pairs + 1) / 2}]
-set array_width [expr {2 * $pair_width + $pair_gap}]
+set pair_columns $::env(NUM_HYP)
+set pair_rows [expr {$pairs / $pair_columns}]
+set array_width [expr {$pair_columns * $pair_width + ($pair_columns - 1) * $pair_gap}]
 set array_height [expr {$pair_rows * $sram_height + ($pair_rows - 1) * $stack_gap}]
 
 # core size
@@ -66,8 +67,9 @@ set core_width [expr {$core_area / $core_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 # The host port cells must find rows beside their pads, so the strip east of
-# the array is kept at least one channel wide, at the cost of utilization.
-set least_width [expr {ceil(($array_width + $channel) / $site_width) * $site_width}]
+# the array is kept at least 60 um wide, at the cost of utilization.
+set east_strip 60.0
+set least_width [expr {ceil(($array_width + $east_strip) / $site_width) * $site_width}]
 if {$core_width < $least_width} {
   puts "Warning: core widened from $core_width to $least_width um for the east strip"
   set core_width $least_width
@@ -112,17 +114,17 @@ foreach iterm [$rx getITerms] {
 }
 
 # sram pairs
-# Pairs of one bank stand two by two above the receiver, flush with the west
-# and north edges of the core. The left SRAM of a pair is turned R90 and the
-# right one R270, so that both pin edges face the channel between them. The
-# narrow gap between two pairs is blocked, because cells that the global placer
-# leaves there cannot be legalized.
+# Each hypothesis has a column of its own, bank 0 above bank 1, so that a
+# channel carries the traffic of one hypothesis only. The left SRAM of a pair
+# is turned R90 and the right one R270, so that both pin edges face the
+# channel between them. The channel continues through the gap between the
+# banks, where the bank select stage sits, and the 20 um gaps between columns
+# are blocked, because cells that the global placer leaves there cannot be
+# legalized.
 set pair_index 0
-set row_bottoms [dict create]
-set row_tops [dict create]
 foreach {left right} $srams {
-  set column [expr {$pair_index % 2}]
-  set row [expr {$pair_index / 2}]
+  set column [expr {$pair_index / $pair_rows}]
+  set row [expr {$pair_index % $pair_rows}]
   set pair_x [expr {$core_x0 + $column * ($pair_width + $pair_gap)}]
   set pair_y [expr {$core_y1 - ($row + 1) * $sram_height - $row * $stack_gap}]
   set pair_y [expr {floor(($pair_y - $core_y0) / $row_height) * $row_height + $core_y0}]
@@ -139,26 +141,30 @@ foreach {left right} $srams {
     [expr {[microns [$left_box xMax]] + $pin_halo}] [microns [$left_box yMax]]]
   create_blockage -region [list [expr {[microns [$right_box xMin]] - $pin_halo}] \
     [microns [$right_box yMin]] [microns [$right_box xMin]] [microns [$right_box yMax]]]
-  if {$column == 1} {
-    create_blockage -region [list [microns [$previous_right xMax]] [microns [$left_box yMin]] \
+  if {$column > 0} {
+    create_blockage -region [list [expr {[microns [$left_box xMin]] - $pair_gap}] [microns [$left_box yMin]] \
       [microns [$left_box xMin]] [microns [$left_box yMax]]]
   }
-  set previous_right $right_box
-  dict set row_bottoms $row [$left_box yMin]
-  dict set row_tops $row [$left_box yMax]
+  if {$row > 0} {
+    set gap_top [microns $upper_bottom]
+    foreach box [list $left_box $right_box] {
+      create_blockage -region [list [microns [$box xMin]] [microns [$box yMax]] [microns [$box xMax]] $gap_top]
+    }
+    if {$column > 0} {
+      create_blockage -region [list [expr {[microns [$left_box xMin]] - $pair_gap}] [microns [$left_box yMax]] \
+        [microns [$left_box xMin]] $gap_top]
+    }
+  }
+  set upper_bottom [$left_box yMin]
   set array_x1 [$right_box xMax]
+  set array_y0 [$left_box yMin]
   incr pair_index
 }
 
-# The gaps between rows of pairs carry wires across the array and hold no
-# cells. So does the gap under the array, above the receiver's keep-out,
-# which takes the traffic of the western channels east to the logic.
-for {set row 1} {$row < $pair_rows} {incr row} {
-  create_blockage -region [list $core_x0 [microns [dict get $row_tops $row]] \
-    [microns $array_x1] [microns [dict get $row_bottoms [expr {$row - 1}]]]]
-}
+# The gap under the array, above the receiver's keep-out, carries the
+# traffic of the western columns east to the logic and holds no cells.
 create_blockage -region [list $core_x0 [expr {$rx_y + $rx_height + $keepout}] \
-  [microns $array_x1] [microns [dict get $row_bottoms [expr {$pair_rows - 1}]]]]
+  [microns $array_x1] [microns $array_y0]]
 
 cut_rows
 

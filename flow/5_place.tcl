@@ -186,8 +186,8 @@ report_design_area
 # congestion
 # The layer adjustments free Metal2 and Metal3 for the router's own use. They
 # are set only now, because the placer would read them as cell inflation.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/5_place_congestion.rpt

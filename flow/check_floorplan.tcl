@@ -146,9 +146,9 @@ foreach sram $srams {
   }
   set channel_box [odb::Rect]
   if {$facing eq "east"} {
-    $channel_box init [$box xMax] [$box yMin] [expr {[$box xMax] + round(100 * $dbu)}] [$box yMax]
+    $channel_box init [$box xMax] [$box yMin] [expr {[$box xMax] + round(150 * $dbu)}] [$box yMax]
   } else {
-    $channel_box init [expr {[$box xMin] - round(100 * $dbu)}] [$box yMin] [$box xMin] [$box yMax]
+    $channel_box init [expr {[$box xMin] - round(150 * $dbu)}] [$box yMin] [$box xMin] [$box yMax]
   }
   set partner 0
   foreach other $srams {

@@ -1,12 +1,14 @@
 set results $::env(FLOW_BUILD)/results
 set reports $::env(FLOW_BUILD)/reports
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+if {![info exists corners]} {
+  set corners {slow fast}
 }
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 if {[file extension $input] eq ".v"} {

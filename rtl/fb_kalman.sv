@@ -34,7 +34,7 @@ module fb_kalman (
     return entries;
   endfunction
 
-  localparam table_t RECIPROCAL = reciprocal_table();
+  wire table_t RECIPROCAL = reciprocal_table();  // a constant net, as icarus has no packed array parameters
 
   logic valid_6;
   logic valid_7;

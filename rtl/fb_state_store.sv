@@ -37,7 +37,6 @@ module fb_state_store #(
   logic               capture_select;
   logic [NUM_HYP-1:0] select_word;
   logic               select_valid;
-  logic               select_clk;
 
   assign read_bank[0] = rd_valid & ~rd_index[10];
   assign read_bank[1] = rd_valid & rd_index[10];
@@ -56,18 +55,20 @@ module fb_state_store #(
     end
   end
 
-  // The selected word is registered once more (edge 4) because the capture flops sit at
-  // the pins of SRAM pairs up to a millimetre apart, and the prediction after them did not
-  // fit one cycle with that wire.
-  fb_clock_gate u_select_gate (
-    .clk        (clk_core),
-    .enable     (select_valid),
-    .test_enable(scan_en),
-    .gated_clk  (select_clk)
-  );
-
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
     logic [1:0][63:0] capture_word;
+    logic             select_clk;
+
+    // The selected word is registered once more (edge 4) because the capture flops sit at
+    // the pins of SRAM pairs up to a millimetre apart, and the prediction after them did not
+    // fit one cycle with that wire. Each hypothesis has a gate of its own, so that its
+    // gated clock stays in the channel of its own SRAM column.
+    fb_clock_gate u_select_gate (
+      .clk        (clk_core),
+      .enable     (select_valid),
+      .test_enable(scan_en),
+      .gated_clk  (select_clk)
+    );
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       logic [63:0] read_data;
