@@ -59,58 +59,19 @@ puts [format "clk_core: %d sinks on the pad net, centre (%.1f, %.1f) um" [llengt
   [microns $centre_x] [microns $centre_y]]
 
 # clock gates
-# A gate whose registers lie close together goes onto the register nearest
-# their centre, so that its branch stays short. A gate whose registers spread
-# over the die (a pipeline stage of the Kalman pipe, say) goes to the end of
-# the trunk, so that its own tree starts where the ungated one does and the
-# two see about the same latency. The placer had put each gate next to the
-# logic of its enable, and such branches came out up to 3.7 ns late.
-set spread_limit [expr {round(800.0 * $dbu)}]
-set near 0
-set central 0
+# Every clock gate goes to the end of the trunk, where the ungated tree
+# starts too, so that a gated branch is about one gate later than the
+# ungated registers beside it. The placer had put each gate next to the logic
+# of its enable, and a gated branch that then started at a leaf of the tree
+# came out up to 3.7 ns late. The enables have most of a cycle to get there.
+set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set registers {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend registers [$iterm getInst]
-    }
-  }
-  if {[llength $registers] == 0} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$spread > $spread_limit} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     $inst setLocation $centre_x $centre_y
-    incr central
-    continue
+    incr gates
   }
-  set mean_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set mean_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set nearest ""
-  set best 0
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $register
-      set best $distance
-    }
-  }
-  $inst setLocation {*}[$nearest getLocation]
-  incr near
 }
-puts "clock gates: $near beside their registers, $central at the end of the trunk"
+puts "clock gates at the end of the trunk: $gates"
 
 # clk_core trunk
 # The pad sits on the south edge beside the receiver, some 800 um from the

@@ -19,21 +19,6 @@ proc arrival {pin} {
   return [expr {[dict get $times clk_core slow] * 1e9}]
 }
 
-proc register_latencies {} {
-  set origin [arrival u_pad_clk_core/pad]
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
-    if {[dict exists $corners slow]} {
-      lappend values [expr {[dict get $corners slow] * 1e9 - $origin}]
-    }
-  }
-  return [lsort -real $values]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 # puts a cell of the given master in front of one input pin
 proc insert_before {iterm master_name name} {
   set master [[ord::get_db] findMaster $master_name]
@@ -51,38 +36,23 @@ proc insert_before {iterm master_name name} {
   return $inst
 }
 
-# tree latency
-# Every register and SRAM should see the clock 3.0 ns after the pad, and the
-# receiver's registers, 1.8 ns after its pin, in the middle of that window.
-# The tree is shorter than that, so delay cells go into the trunk behind its
-# first buffer, whose output also feeds the receiver branch.
-set latencies [register_latencies]
-puts [format "tree as built: registers %.2f to %.2f ns after the pad, mean %.2f" \
-  [lindex $latencies 0] [lindex $latencies end] [mean $latencies]]
-set target 3.0
-set trunk_input [[$block findInst clk_core_trunk_buffer_1] findITerm A]
-set added 0
-while {[mean $latencies] < $target - 0.15 && $added < 12} {
-  insert_before $trunk_input sg13g2_dlygate4sd1_1 "clk_core_trunk_delay_$added"
-  incr added
-  estimate_parasitics -placement
-  set latencies [register_latencies]
-}
-puts [format "trunk delay cells: %d, registers %.2f to %.2f ns, mean %.2f" $added \
-  [lindex $latencies 0] [lindex $latencies end] [mean $latencies]]
-
 # receiver branch
-set rx_target [expr {[mean $latencies] - 1.8}]
-set rx_limit 1.7
+# The receiver's registers count 1.8 ns after its clock pin and belong in
+# the middle of the core registers' window, so the branch is lengthened by
+# small buffers until the pin sees the clock 1.8 ns before the registers'
+# mean arrival, within the pin's 1.7 ns limit from the pad.
+set mean [expr {[mean_clock_arrival clk_core slow] * 1e9}]
+set pad_arrival [arrival u_pad_clk_core/pad]
+set rx_target [expr {min($mean - 1.8, $pad_arrival + 1.6)}]
 set rx_pin [[$block findInst u_rx] findITerm rx_clk]
 set added 0
-while {[arrival u_rx/rx_clk] - [arrival u_pad_clk_core/pad] < min($rx_target, $rx_limit) - 0.15 && $added < 8} {
-  insert_before $rx_pin sg13g2_dlygate4sd1_1 "clk_core_rx_delay_$added"
+while {[arrival u_rx/rx_clk] < $rx_target - 0.05 && $added < 20} {
+  insert_before $rx_pin sg13g2_buf_2 "clk_core_rx_delay_$added"
   incr added
   estimate_parasitics -placement
 }
-set rx_latency [expr {[arrival u_rx/rx_clk] - [arrival u_pad_clk_core/pad]}]
-puts [format "receiver branch: %d delay cells, rx_clk %.2f ns after the pad (target %.2f)" $added $rx_latency $rx_target]
+puts [format "receiver branch: %d buffers, rx_clk %.2f ns, registers' mean %.2f ns, pad %.2f ns (at slow, from the clock source)" \
+  $added [arrival u_rx/rx_clk] $mean $pad_arrival]
 detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 
@@ -104,10 +74,8 @@ write_db $results/6_cts.odb
 
 # reports
 estimate_parasitics -placement
-set latencies [register_latencies]
-puts [format "clk_core at slow: registers %.2f to %.2f ns after the pad, mean %.2f, rx_clk %.2f" \
-  [lindex $latencies 0] [lindex $latencies end] [mean $latencies] \
-  [expr {[arrival u_rx/rx_clk] - [arrival u_pad_clk_core/pad]}]]
+puts [format "clk_core at slow: registers' mean %.2f ns, rx_clk %.2f ns, pad %.2f ns" \
+  [expr {[mean_clock_arrival clk_core slow] * 1e9}] [arrival u_rx/rx_clk] [arrival u_pad_clk_core/pad]]
 report_checks -scenes slow -path_delay max -group_path_count 1 -format slack_only
 report_checks -scenes fast -path_delay min -group_path_count 1 -format slack_only
 report_tns

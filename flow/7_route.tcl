@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 100 -allow_congestion \
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports/7_route_congestion.rpt
 write_db $results/7_groute.odb
 

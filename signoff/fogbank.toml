@@ -1,6 +1,9 @@
 include = "signoff/fogbank.limits.toml"
 design = "design.json"
 
+# a flat chip of some 36,000 cells and eight SRAMs on a 2.5 x 2.9 mm die
+patience = 3
+
 # spi_csn is driven by the spi master from the same clock as spi_sclk, 10 to 90 ns after a rising
 # edge, and the armed flop is clocked by its fall.
 related_clocks = [["spi_sclk", "spi_csn"]]
