@@ -986,8 +986,16 @@ captures in fb_ingest fail hold by up to 0.8 ns with derates at these targets.
 They have more than 6 ns of setup slack, so hold is met with delay cells at
 fb_ingest's inputs or by clocking those flops early within the window.
 
-The far east sinks are 2.5 mm from the pad. The ``clk_core`` tree is a designed
-trunk on Metal4 and Metal5 with placed buffers, followed by local trees.
+The far east sinks are 2.5 mm from the pad. The ``clk_core`` tree is a
+trunk of ``sg13g2_buf_16`` cells placed by the clock tree script, 500 um apart,
+from the pad north and then east to the centre of gravity of the tree's sinks
+(about x = 1,714 um, y = 942 um), followed by a balanced tree that the tree
+builder makes from there with leaf clusters of at most eight sinks (the
+kit's fanout limit) and a buffer every 250 um. Every clock gate is placed at
+the end of the trunk, so that a gated branch starts where the ungated tree
+starts. The receiver's clock pin has a branch of its own from the first trunk
+buffer, lengthened by small buffers toward 1.8 ns before the registers' mean
+arrival.
 
 ``host_clk`` is balanced over the east DDR cells and ``host_fclk``. The DDR
 cells abut their pads, and the ``host_clk`` leaves to them match within 50 ps.
@@ -1086,7 +1094,7 @@ Sizes
        bottom
    * - SRAM pair (one bank of one hypothesis)
      - 890.74 x 725.49 um
-     - two macros with pin edges facing a 60 um channel
+     - two macros with pin edges facing a 100 um channel
    * - SRAM block, four pairs two by two
      - 1,781.5 x 1,451.0 um
      -
@@ -1108,7 +1116,7 @@ Sizes
 
 Utilization is the cell area over the core left after the SRAMs, their halos
 and the receiver with its keep-out, and its target is 52%. The rows between
-the pin-edge halos, 50 um of each 60 um channel, count as free area. The first floorplan uses a 2.95 mm
+the pin-edge halos, 100 um of each channel, count as free area. The first floorplan uses a 2.95 mm
 die, which holds the SRAM block above the receiver with 74 um to spare under
 the north pads and leaves a 493.5 um strip along the east edge. At the
 estimated cell area it reaches only 41% (52% would need 1.0 mm2 of cells).
@@ -1125,13 +1133,13 @@ scan replacement and tie splitting) it gives:
    * - Item
      - Measured floorplan (NUM_HYP = 2)
    * - Core
-     - 1,872.48 x 2,233.98 um
+     - 1,875.36 x 2,233.98 um
    * - Free core
      - 0.992 mm2, used at 52.0% by the cells after scan
    * - Die
-     - 2,548 x 2,909 um (aspect 1.14)
-   * - Placed utilization
-     - 54.0% of the free core, with the buffers of repair_design
+     - 2,551 x 2,909 um (aspect 1.14)
+   * - SRAM array
+     - 1,801.48 x 1,400.98 um
 
 NUM_HYP = 3 adds two pairs. The pairs can then stand only two wide and three
 high above the receiver, which gives a 2,582 x 3,575 um die (aspect 1.38) at
@@ -1150,9 +1158,13 @@ straight connections to its pins, and nothing of ours goes over it.
 
 The macros stand at R90, which their LEF allows, so each has its pins on a
 vertical edge. Two macros form a pair with their pin edges facing a channel of
-placement rows that holds the pair's capture, address and write registers. The
-four pairs stand two by two above the receiver, in the 1,525 um of height that
-the first floorplan leaves there. Without the rotation only three pairs fit at
+placement rows that holds the pair's capture, address and write registers.
+Each hypothesis has a column of two pairs above the receiver, bank 0 above
+bank 1, so that a channel carries the traffic of one hypothesis only, and the
+channel continues through the 30 um gap between the banks, where the bank
+select stage sits. An arrangement two by two by bank put the read and write
+words of four pairs through the mouth of one channel, where only the channels
+and the east strip have vertical tracks, and global routing overflowed there. Without the rotation only three pairs fit at
 this die size. The kit's DRC is run on a small layout holding one rotated
 macro before the floorplan depends on it.
 

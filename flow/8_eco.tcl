@@ -26,23 +26,26 @@ report_checks -scenes fast -path_delay min -group_path_count 1 -format slack_onl
 # repair
 # Hold misses and the last setup misses are mended on the routed database.
 # Only the nets whose pins moved or changed are routed again.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
-detailed_route -output_drc $reports/8_eco_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $iterations -verbose 1
-check_antennas -report_file $reports/8_eco_antennas.rpt
-write_db $results/8_eco.odb
+# ECO_REPAIR=0 writes the routed database out as it is.
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.03
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement -max_displacement {1000 500}
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+  detailed_route -output_drc $reports/8_eco_drc.rpt \
+    -droute_end_iter $iterations -verbose 1
+  check_antennas -report_file $reports/8_eco_antennas.rpt
+}
 
 # final database and views
+write_db $results/8_eco.odb
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
