@@ -20,7 +20,7 @@ PLACED := $(FLOW_RESULTS)/5_place.odb
 .PHONY: test cases cases-check model-check bench function early \
         synth scan floorplan pdn place check-floorplan cts route final gds \
         handoff signoff own-checks scan-shift reset-xcheck rx-boundary clock-latency \
-        port-skew picture r90-drc FORCE
+        port-skew keepout analog-supply em utilization picture r90-drc FORCE
 
 # what CI runs
 test: cases-check model-check function place check-floorplan early
@@ -137,7 +137,7 @@ PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LE
 # the project's own checks on the final database
 CHECKS = build/checks
 FINAL_SPEF = --spef $(FLOW_RESULTS)/final.spef
-own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew
+own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew keepout analog-supply em utilization
 
 scan-shift: $(FLOW_RESULTS)/final.odb
 	scripts/scan_shift/scan_shift.py $(CHECKS)/scan_shift --db $(FLOW_RESULTS)/final.odb --netlist $(FLOW_RESULTS)/final.v
@@ -153,6 +153,20 @@ clock-latency: $(FLOW_RESULTS)/final.odb
 
 port-skew: $(FLOW_RESULTS)/final.odb
 	FLOW_BUILD=$(FLOW_BUILD) scripts/timing_report.sh host_port_skew --db $(FLOW_RESULTS)/final.odb $(FINAL_SPEF) --out $(CHECKS)/host_port_skew
+
+keepout: $(FLOW_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/check_keepout.py --odb $(FLOW_RESULTS)/final.odb --gds $(FLOW_RESULTS)/final.gds --out $(CHECKS)/keepout
+
+analog-supply: $(FLOW_RESULTS)/final.gds
+	$(PYTHON_EXE) scripts/check_analog_supply.py --odb $(FLOW_RESULTS)/final.odb --gds $(FLOW_RESULTS)/final.gds --out $(CHECKS)/analog_supply
+
+# reads the current files of sign-off's IR analysis
+em: $(FLOW_RESULTS)/final.odb
+	$(PYTHON_EXE) scripts/check_em.py --odb $(FLOW_RESULTS)/final.odb --ir $(SIGNOFF_OUT)/ir \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(CHECKS)/em
+
+utilization: $(FLOW_RESULTS)/final.odb
+	$(PYTHON_EXE) scripts/check_utilization.py --odb $(FLOW_RESULTS)/final.odb --out $(CHECKS)/utilization
 
 picture: $(PLACED)
 	klayout -zz -r flow/layout_image.py -rd def=$(FLOW_RESULTS)/5_place.def \

@@ -18,3 +18,11 @@ place-h2-l,2026-12-22,e790bcc,placement,0.699,0.00,-0.25,6707,,,die 2548 x 2909 
 place-h2-k,2026-12-22,d3a2911,detailed placement (stopped),,,,,,515578,30 % density cap in the channels; legalizer had not finished after 10 min
 place-h3-l,2026-12-22,d3a2911,placement,0.609,0.00,-0.23,20338,,680313,50 um routing gap between the keep-out and the array; overflow unchanged
 place-h3-m,2026-12-22,d3a2911,placement,0.609,0.00,-0.23,13408,,680313,0.62 um Metal5 SRAM straps in place of 1.2 um; die 2592 x 3624 um; utilization 54.1 %
+place-r1,2026-12-23,003161c+,placement,-0.296,-1.05,,9460,,,routability-driven placement; overflow worse; dropped
+place-r2,2026-12-23,003161c+,placement,0.638,0.00,,7827,,515578,SRAM columns per hypothesis; 100 um channels; die 2551 x 2909 um
+place-r3,2026-12-23,003161c+,global placement (failed),,,,,,,channel fences (odb regions); GPL-0305 diverged
+place-r4,2026-12-23,01143fa,placement,-0.576,-3.06,,,,515369,bank select gate per hypothesis
+cts-a,2026-12-23,01143fa,clock tree,,,,,,,gates on their registers; gated branches up to 8.2 ns from the source
+cts-b,2026-12-23,a02de45,clock tree,0.95,,0.08,,,,gates at the trunk end; skew 2.78 ns; host_fclk -6.19 ns
+route-a,2026-12-23,a02de45,global route (stopped),,,,8720,,,antenna repair stalled on one thread
+route-b,2026-12-23,d0a3d85,detailed route,-1.66,-244.78,-1.00,,4825,615566,8 iterations; markers mostly in the pad ring; 254 antenna nets; utilization 61.7 %

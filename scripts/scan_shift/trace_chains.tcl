@@ -45,6 +45,9 @@ proc source_of {net} {
 }
 
 proc reaches_pad {net pad} {
+  if {$net eq "NULL"} {
+    return 0
+  }
   lassign [source_of $net] output inversions
   return [expr {$output ne "" && [[$output getInst] getName] eq $pad && $inversions % 2 == 0}]
 }
@@ -54,6 +57,9 @@ proc reaches_pad {net pad} {
 # Result: rise, fall, or a note naming the cell where the walk stopped.
 array set clock_edge {}
 proc clock_edge_of {net} {
+  if {$net eq "NULL"} {
+    return "unconnected"
+  }
   set key [$net getName]
   if {[info exists ::clock_edge($key)]} {
     return $::clock_edge($key)

@@ -1,0 +1,209 @@
+# usage: klayout -zz -r flow/stream_fill.py -rd def=DEF -rd lefs="A.lef ..." -rd gds="A.gds ..."
+#          -rd seal=SEAL.gds -rd out=OUT.gds -rd report=FILE [-rd allow_empty=REGEX] [-rd threads=N]
+import os
+import re
+import sys
+import pya
+
+design = "fogbank"
+receiver = "slink_rx"
+keepout = 30.0
+threads = int(globals().get("threads", "4"))
+lines = []
+
+
+def note(line):
+    print(line)
+    lines.append(line)
+
+
+def fail(message):
+    print(f"Error: {message}")
+    sys.exit(1)
+
+
+# database with LEF views
+# Every macro is read from its LEF, also those with a FOREIGN cell, because the
+# receiver outline and the obstructions are needed before the kit's GDS
+# replaces the cells.
+platform = os.environ["PLATFORM_DIR"]
+technology = pya.Technology()
+technology.load(f"{platform}/sg13g2.lyt")
+options = technology.load_layout_options
+options.lefdef_config.map_file = f"{platform}/sg13g2.map"
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 1
+database = pya.Layout()
+database.read(globals()["def"], options)
+top = database.cell(design)
+dbu = database.dbu
+um = int(round(1 / dbu))
+
+# receiver keep-out
+boxes = [inst.bbox() for inst in top.each_inst() if inst.cell.name == receiver]
+if len(boxes) != 1:
+    fail(f"{len(boxes)} instances of {receiver}, expected one")
+keepout_box = boxes[0].enlarged(int(keepout * um), int(keepout * um))
+note(f"receiver {boxes[0].to_dtype(dbu)}, keep-out {keepout_box.to_dtype(dbu)}")
+
+# obstructed metals
+# The map file puts LEF obstructions on datatype 4. No metal fill goes over a
+# cell on a layer that its LEF obstructs (Metal1 to Metal4 of the SRAMs,
+# every metal of the pads).
+metals = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
+obstructed = {number: pya.Region() for number in metals}
+for index in database.layer_indexes():
+    info = database.get_info(index)
+    if info.layer not in metals or info.datatype != 4:
+        continue
+    masters = {cell.cell_index() for cell in database.each_cell() if not cell.shapes(index).is_empty()}
+    for inst in top.each_inst():
+        if inst.cell_index in masters:
+            obstructed[info.layer].insert(inst.bbox())
+
+# kit layout
+for cell in database.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in gds.split():
+    database.read(path)
+layout = pya.Layout()
+layout.dbu = dbu
+chip = layout.create_cell(design)
+chip.copy_tree(top)
+database = None
+
+# The receiver has no layout of its own here. Its cell stays empty under its
+# own name, so that the receiver's GDS can replace it by name.
+allowed = re.compile(globals().get("allow_empty") or "$^")
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and cell.name != receiver and not allowed.fullmatch(cell.name)]
+if empty:
+    fail(f"cells without layout: {' '.join(sorted(empty))}")
+orphans = [cell.name for cell in layout.each_cell() if cell.parent_cells() == 0 and cell.name != design]
+if orphans:
+    fail(f"cells outside {design}: {' '.join(sorted(orphans))}")
+note(f"cells {layout.cells()}, {receiver} empty, "
+     f"{sum(1 for cell in layout.each_cell() if cell.is_empty()) - 1} kit cells empty in the kit's GDS")
+
+# pins
+# The map draws each DEF pin on the drawing and pin purposes (datatype 0 and
+# 2) and its name on datatype 25, which are the purposes that the kit's LVS
+# and Magic read. A label off its pin shape fails here.
+pins = 0
+for number, name in metals.items():
+    shapes = pya.Region(chip.shapes(layout.layer(number, 2)))
+    for label in chip.shapes(layout.layer(number, 25)).each(pya.Shapes.STexts):
+        point = label.text.trans.disp
+        if (shapes & pya.Region(pya.Box(point.x - 1, point.y - 1, point.x + 1, point.y + 1))).is_empty():
+            fail(f"pin {label.text.string} on {name} has no shape on datatype 2")
+        pins += 1
+if pins == 0:
+    fail("no pin labels in the stream")
+note(f"pins {pins}, each label on a pin shape")
+
+# seal ring
+# The kit's script swaps width and height, so the ring is checked against the
+# die here.
+die = chip.bbox()
+layout.read(seal)
+seal_cell = layout.cell("sealring_top")
+boundary = pya.Region(seal_cell.begin_shapes_rec(layout.layer(39, 4))).bbox()
+if boundary != die:
+    fail(f"seal ring boundary {boundary.to_dtype(dbu)} differs from the die {die.to_dtype(dbu)}")
+ring = pya.Region()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype == 0 and info.layer != 63:
+        ring.insert(seal_cell.begin_shapes_rec(index))
+ring.merge()
+design_area = pya.Region([inst.bbox() for inst in chip.each_inst() if not inst.bbox().empty()])
+for index in layout.layer_indexes():
+    if layout.get_info(index).layer != 189:
+        design_area.insert(chip.shapes(index))
+if not (ring.sized(int(4.9 * um)) & design_area).is_empty():
+    fail("seal ring within 4.9 um of the pad ring")
+inside = ring.holes().bbox()
+ring_depth = max(inside.left - die.left, inside.bottom - die.bottom, die.right - inside.right, die.top - inside.top)
+reach = design_area.bbox()
+pad_depth = min(reach.left - die.left, reach.bottom - die.bottom, die.right - reach.right, die.top - reach.top)
+note(f"seal ring {boundary.to_dtype(dbu)}, inner edge {ring_depth * dbu:.1f} um and pad ring "
+     f"{pad_depth * dbu:.1f} um inside the die edge")
+interior = ring.holes().sized(-5 * um)
+chip.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans())).flatten()
+seal_cell.prune_cell()
+
+# fill regions
+# Activ and GatPoly fill keeps clear of every cell, by 1.5 um from the outline
+# because the cells' NWell reaches 0.39 um beyond it and the fill rules ask for
+# 1.1 um. Metal fill keeps its space to drawn metal in each tile.
+open_area = interior - pya.Region(keepout_box)
+cells = pya.Region([inst.bbox() for inst in chip.each_inst() if not inst.cell.name.startswith("VIA_")])
+front_end = {
+    "name": "Activ", "pitch": 5.0, "allowed": open_area - cells.sized(int(1.5 * um)),
+    "shapes": [(1, (0.65, 0.65, 4.35, 4.35)), (5, (0.45, 1.0, 4.55, 4.0))], "space": {},
+}
+patterns = [front_end]
+for number, name in metals.items():
+    size, pitch, space = (4.0, 5.0, 0.6) if name.startswith("Metal") else (8.0, 11.0, 3.0)
+    patterns.append({
+        "name": name, "pitch": pitch, "allowed": open_area - obstructed[number],
+        "shapes": [(number, (0, 0, size, size))], "space": {number: space},
+    })
+
+
+class Filler(pya.TileOutputReceiver):
+    def __init__(self, pattern):
+        self.cell = layout.create_cell(f"fill_{pattern['name']}")
+        for number, box in pattern["shapes"]:
+            self.cell.shapes(layout.layer(number, 22)).insert(pya.DBox(*box).to_itype(dbu))
+        self.holder = layout.create_cell(f"fill_{pattern['name']}_holder")
+        self.box = self.cell.bbox()
+        self.step = int(round(pattern["pitch"] * um))
+
+    # A tile keeps the fill cells whose lower left corner lies in it, so cells
+    # across a tile edge are placed exactly once.
+    def put(self, ix, iy, tile, region, dbu, clip):
+        window = pya.Box(tile.left, tile.bottom, tile.right + self.box.width() - 1, tile.top + self.box.height() - 1)
+        self.holder.fill_region(region & pya.Region(window), self.cell.cell_index(), self.box,
+                                pya.Vector(self.step, 0), pya.Vector(0, self.step), die.p1, None, pya.Vector(), None)
+
+
+# fill
+border = 20
+processor = pya.TilingProcessor()
+processor.dbu = dbu
+processor.frame = interior.bbox().to_dtype(dbu)
+processor.tile_size(100, 100)
+processor.tile_border(border, border)
+processor.threads = threads
+fillers = []
+for pattern in patterns:
+    name = pattern["name"]
+    processor.input(f"{name}_allowed", pattern["allowed"])
+    script = f"var area = _tile.sized({border * um}) & {name}_allowed;"
+    for number, space in pattern["space"].items():
+        processor.input(f"{name}_drawn", layout, chip.cell_index(), layout.layer(number, 0))
+        script += f" area = area - {name}_drawn.sized({int(round(space * um))});"
+    fillers.append(Filler(pattern))
+    processor.output(f"{name}_fill", fillers[-1])
+    processor.queue(script + f" _output({name}_fill, area, false)")
+processor.execute("fill")
+
+names = {1: "Activ", 5: "GatPoly", **metals}
+note(f"{'fill':10s} {'layer':>6s} {'shapes':>8s} {'mm2':>7s}")
+for filler in fillers:
+    filler.holder.flatten(True)
+    for index in layout.layer_indexes():
+        shapes = filler.holder.shapes(index)
+        if not shapes.is_empty():
+            info = layout.get_info(index)
+            area = pya.Region(shapes).area() * dbu * dbu * 1e-6
+            note(f"{names[info.layer]:10s} {info.layer:>3d}/{info.datatype:<2d} {shapes.size():8d} {area:7.3f}")
+            chip.shapes(index).insert(shapes)
+    filler.holder.delete()
+
+layout.write(out)
+with open(report, "w") as file:
+    file.write("\n".join(lines) + "\n")

@@ -1,0 +1,71 @@
+route-a and route-b: the first routed database
+==============================================
+
+The first pass through the routing stage, on the clock tree database of
+cts-b (``build/flow``, RTL of commit 01143fa). It was meant to show every
+class of violation, not to be clean.
+
+route-a ran global routing with 30 congestion iterations and antenna repair
+before detailed routing. After inserting 288 diodes, antenna repair spent
+more than ten minutes on one thread rerouting them through the congested
+channels and was stopped. Global routing had left 816 overflows where tracks
+exist and 7,904 in gcells of zero capacity, most of them in the pad ring
+beside the east and west edges of the core.
+
+route-b (``flow/7_route.tcl`` as committed, 10 congestion iterations, no
+antenna repair before detailed routing, ``ROUTE_ITERATIONS=8``) routed in
+about 28 minutes at 12 threads. The detailed router was run from the saved
+global route (``7_groute.odb``) in a second session, because the first one
+stopped on DRT-0509 (``-bottom_routing_layer`` is no longer an option). The
+final stage then ran with ``ECO_REPAIR=0``, so no ECO repair is in this
+database::
+
+  [INFO DRT-0199]   Number of violations = 40050.   (initial route)
+  [INFO DRT-0199]   Number of violations = 20994.   (1st optimization)
+  [INFO DRT-0199]   Number of violations = 4825.    (8th optimization)
+  [INFO ANT-0002] Found 254 net violations.
+  [INFO ANT-0001] Found 302 pin violations.
+
+=========================================  ===============================
+Router marker                              Count
+=========================================  ===============================
+Short, Metal3 / Metal4 / Metal5 / Metal2   2,800 / 1,030 / 864 / 48
+Metal spacing                              78
+Cut short, Via2                            5
+=========================================  ===============================
+
+About 3,900 of the 4,825 markers lie in the pad ring (x below 400 um and
+above 2,200 um, and the north edge), where the global router's detours went
+over the I/O cells. The cause is the same shortage of vertical tracks at the
+array's lower edge as in place-r2, and the fix belongs in the floorplan and
+global routing, not in more detailed routing iterations.
+
+Timing on the routed database, OpenRCX with the platform's rules, read for
+both corners (5% OCV)::
+
+  slow setup: clk_core -1.66 ns, asynchronous -5.30 ns, host_fclk -8.12 ns
+  fast hold:  clk_core -1.00 ns, asynchronous -0.63 ns, host_fclk -5.70 ns
+
+The project's own checks on this database (``build/checks``):
+
+======================  ======  ===================================================
+Check                   Result  Figures
+======================  ======  ===================================================
+receiver boundary       pass    slow: outputs setup 5.219 ns, hold 0.429 ns; inputs
+                                setup 2.283 ns, hold 1.928 ns. fast: outputs hold
+                                0.826 ns, inputs hold 0.858 ns. rx_clk 0.725 ns (slow)
+clock latency, skew     fail    slow: sinks 2.146 to 6.005 ns (late 6.306 ns), skew
+                                3.859 ns; host DDR leaves 0.733 ns apart
+host port skew          fail    slow: 3.660 ns at host_data[11]; fast: 2.013 ns
+utilization             fail    61.7% of 0.998 mm2 free core (target 52 +- 3%)
+four-state reset        pass    68 control outputs known after reset (RTL)
+scan shift, final net   fail    chains 1 to 3 shift out unknown values; the chain
+                                trace reports an unconnected clock source for FIFO
+                                entry flops whose CLK is connected, so the trace or
+                                the netlist is wrong; not yet diagnosed
+======================  ======  ===================================================
+
+Utilization rose from 52.0% at the floorplan to 61.7% through the clock tree
+(buffers of the trunk, the tree and 467 hold buffers) and repair. Not run on
+this database yet: the keep-out, AVDD/AVSS and electromigration checks, which
+need the GDS and sign-off's IR analysis, and the whole sign-off run.

@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the tests that cover them
@@ -17,36 +17,51 @@ are in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. This is the trial-netlist stage: RTL, bench,
-constraints and the flow through placement. Figures name the run (under
-`runs/`) and the commit that gave them.
+The design is not signed off. The first full pass has a routed database
+(route-b) that still breaks the rules in thousands of places. Figures name
+the run (under `runs/`) and the commit that gave them.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | bench workload, e790bcc |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design, bench bound 11 | bench, e790bcc |
-| FIFO peak occupancy | within 64 | 55 | bench workload, e790bcc |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass; 97.5% lines, 96.2% branches; mutants 30/30 and 19/20 | `runs/mutants.rst`, e790bcc |
-| Logic cells | about 32,000 | 25,338 at NUM_HYP = 2 (34,811 at 3) | `runs/synthesis.rst` |
-| clk_core setup at placement, slow corner, 5% OCV | better than -0.49 ns | +0.70 ns (hold -0.25 ns with ideal clocks) | `runs/place-h2-l.rst`, e790bcc |
-| Utilization of the free core | 52% | 54.0% of 0.991 mm2 | `runs/place-h2-l.rst` |
-| Die | near square | 2,548 x 2,909 um (core 1,872 x 2,234 um) | `runs/place-h2-l.rst` |
-| Global routing overflow | none before detailed routing | 2,809 horizontal, 3,898 vertical (not yet routable) | `runs/place-h2-l.rst` |
-| Clock latency and skew, host port skew, IR drop, EM, DRC, LVS | see the specification | not measured yet (no clock tree or routing) | |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | bench workload, a02de45 |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design, bench bound 11 | bench, a02de45 |
+| FIFO peak occupancy | within 64 | 55 | bench workload, a02de45 |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass; 97.5% lines, 96.2% branches; mutants 30/30 and 19/20 | 01143fa |
+| Logic cells | about 32,000 | 25,338 at NUM_HYP = 2 | `runs/synthesis.rst` |
+| Die and core | near square, 52% of the free core | die 2,551 x 2,909 um (7,420,859 um2), core 1,875.36 x 2,233.98 um | `runs/floorplan-columns.rst` |
+| Utilization | 52% of the free core | 52.0% at the floorplan, 61.7% routed | route-b |
+| clk_core setup, slow, 5% OCV | met | -1.66 ns routed (+0.95 ns after the clock tree) | `runs/route-1.rst` |
+| Hold, fast | met | -1.00 ns routed (+0.08 ns after the clock tree) | `runs/route-1.rst` |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 6.31 ns late, rx_clk 0.73 ns | `runs/route-1.rst` |
+| Clock skew | 0.8 ns | 3.86 ns | `runs/route-1.rst` |
+| Host port | each pad within 1.5 ns of host_fclk | 3.66 ns at host_data[11]; host_fclk setup -8.12 ns | `runs/route-1.rst` |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.43 ns) | `runs/route-1.rst` |
+| Routing | no marker, signals on Metal1 to Metal5 | 4,825 router markers (mostly shorts in the pad ring), 254 antenna nets | `runs/route-1.rst` |
+| IR drop, EM, DRC, LVS | 3% per rail, DC limits, clean | not yet run on the routed database | |
 
 ## Status
 
+RTL freeze: commit 01143fa. Later RTL changes need a reason from a report, a
+review finding or a failing test. The outline is fixed at the die and core
+above.
+
 Closed: specification and interface documents, the bit-exact model with its
 generated cases, the full-size RTL, the receiver views, the chip testbench
-(eight runs, BENCH PASS), constraints for the three modes, and the flow
-through scan replacement, floorplan, power grid and placement with its checks.
+(eight runs, BENCH PASS), constraints for the three modes, and the flow from
+synthesis through scan, floorplan, power grid, placement, clock tree and
+routing, with its own checks.
 
-Open:
+Open items stand in `signoff/pending`, with their figures:
 
-- Clock trees, routing, GDS and a whole sign-off run have not been done.
-- Global routing after placement still overflows (`runs/place-h2-l.rst`).
-- Hold at the fast corner reads -0.24 ns with ideal clocks; it belongs to the
-  clock tree stage.
+- Global routing still overflows at the array's lower edge, and its detours
+  over the pad ring become most of the router's 4,825 markers. Antenna repair
+  is not yet in the routing stage.
+- The clock tree misses its latency and skew targets, and the host port has
+  no tree of its own over its DDR cells (`runs/cts-trunk.rst`).
+- The scan shift simulation fails on the routed netlist, and the cause is
+  not yet known.
+- No whole sign-off run, GDS check, IR drop, EM or LVS figure exists yet for
+  the routed database.
 - The mutant draw `--seed 2` catches 24 of 30 (the bar is 26). The default
   draw, which CI and sign-off judge, passes (`runs/mutants.rst`).
 - The empty-slot code of the receiver (strength 0) and the bond map of the
@@ -58,7 +73,7 @@ Open:
 The project needs the machine's `signoff` command (sign-off of every check;
 only `SIGNOFF PASS` is signed off), OpenROAD with OpenSTA, OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, KLayout with its Python
-module, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
+module, Icarus Verilog, Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Building and testing
 
@@ -68,14 +83,23 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks that `tests/cases` equals what `model/gen_cases.py` writes, runs the
 model's self-check, runs `signoff run signoff/fogbank.toml --only
-lock,design,bench,mutants`, takes the flow through placement (which fails on
+lock,design,bench,mutants,coverage`, takes the flow through placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply pin), holds the placed database to the
 floorplan and scan targets (`flow/check_floorplan.tcl`) and runs `signoff run
 --early` on it.
 
-Other targets: `make bench`, `make synth`, `make scan`, `make floorplan`,
-`make pdn`, `make place`, `make check-floorplan`, `make picture`, `make cases`
-and `make r90-drc` (kit DRC on one SRAM at R0 and R90). `NUM_HYP=3` selects
+`make signoff` builds the chip from a clean checkout to the GDS (stages
+`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds`),
+runs `signoff run signoff/fogbank.toml` whole and then the project's own
+checks (`make own-checks`): the scan shift simulation of the final netlist,
+the four-state reset simulation, the receiver boundary report, clock latency
+and skew, host port skew, the receiver keep-out, AVDD and AVSS connectivity
+from an extraction of the GDS, electromigration from sign-off's IR currents,
+and utilization. `make handoff` writes the hand-off views (GDS, LEF, Liberty
+for slow and fast, netlist, SPEF, SDC) into `build/handoff`.
+
+Other targets: `make bench`, `make check-floorplan`, `make picture`,
+`make cases` and `make r90-drc` (kit DRC on one SRAM at R0 and R90). `NUM_HYP=3` selects
 the larger size. Stages rerun when the content of their inputs changes.
 `build/` holds every result; it may be a link to a cache folder.
