@@ -64,14 +64,24 @@ puts [format "clk_core: %d sinks on the pad net, centre (%.1f, %.1f) um" [llengt
 # ungated registers beside it. The placer had put each gate next to the logic
 # of its enable, and a gated branch that then started at a leaf of the tree
 # came out up to 3.7 ns late. The enables have most of a cycle to get there.
-set gates 0
+# They stand in a square grid 15 um apart: stacked on one point, the tree
+# builder's clustering left 89 of the 93 gates without a clock.
+set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    $inst setLocation $centre_x $centre_y
-    incr gates
+    lappend gates $inst
   }
 }
-puts "clock gates at the end of the trunk: $gates"
+set side [expr {int(ceil(sqrt([llength $gates])))}]
+set pitch [expr {round(15.0 * $dbu)}]
+set index 0
+foreach inst $gates {
+  set column [expr {$index % $side - $side / 2}]
+  set row [expr {$index / $side - $side / 2}]
+  $inst setLocation [expr {$centre_x + $column * $pitch}] [expr {$centre_y + $row * $pitch}]
+  incr index
+}
+puts "clock gates at the end of the trunk: [llength $gates]"
 
 # clk_core trunk
 # The pad sits on the south edge beside the receiver, some 800 um from the
@@ -110,6 +120,35 @@ foreach iterm $sinks {
 }
 puts "clk_core trunk: $index buffers"
 
+# The clock gates hang on a net of their own, which leaves the trunk ahead
+# of its last buffer. On the trunk's own net the tree builder balanced them
+# with the SRAM clock pins across the array, or took their driver for a leaf,
+# and the gated registers, some 3,700 of 4,200, came out 3 ns later than the
+# ungated ones.
+set gate_net [odb::dbNet_create $block clk_core_gates]
+$gate_net setSigType CLOCK
+set last_trunk [[$block findInst "clk_core_trunk_buffer_[expr {$index - 1}]"] findITerm A]
+place_buffer clk_core_gate_driver sg13g2_buf_16 $centre_x [expr {$centre_y - round(40.0 * $dbu)}] \
+  [$last_trunk getNet] $gate_net
+foreach inst $gates {
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect $gate_net
+}
+
+# The gate cell is weak, and the root of its own tree lies up to a
+# millimetre away, so each gate drives a strong buffer beside it.
+foreach inst $gates {
+  set gated [$inst findITerm GCLK]
+  set gated_net [$gated getNet]
+  set local_net [odb::dbNet_create $block "[$inst getName]_local"]
+  $local_net setSigType CLOCK
+  $gated disconnect
+  $gated connect $local_net
+  lassign [$inst getLocation] x y
+  place_buffer "[$inst getName]_buffer" sg13g2_buf_16 [expr {$x + round(8.0 * $dbu)}] $y $local_net $gated_net
+}
+
 # receiver clock branch
 # The receiver's clock pin gets a branch of its own from the first trunk
 # buffer, because its registers count 1.8 ns after the pin and must land
@@ -131,6 +170,22 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -balance_levels -obstruction_aware -apply_ndr none \
   -repair_clock_nets
+
+# every clock pin that had a clock before the tree must still have one
+set open_clocks {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK rx_clk}} {
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $open_clocks] > 0} {
+  puts "Error: [llength $open_clocks] clock pins without a net after the tree, such as [lrange $open_clocks 0 4]"
+  exit 1
+}
 
 # legal places for the trunk, the tree and the moved gates
 detailed_placement -max_displacement {1000 500}

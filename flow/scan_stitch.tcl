@@ -17,15 +17,19 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend scan_outs [$block findInst $buffer]
 }
 
-# order by clock, then in bands across the die
-# Flops of one clock stay together, and within a clock the chain snakes
-# east and west through horizontal bands, so that its wires stay short.
+# order by clock and clock gate, then in bands across the die
+# Flops of one clock stay together, and so do the flops behind one clock
+# gate, because each gate's branch of the tree reaches its flops at its own
+# latency and every shift path between two branches needs hold delay. Within
+# a branch the chain snakes east and west through horizontal bands, so that
+# its wires stay short.
 set keyed {}
 foreach inst [$block getInsts] {
   if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
     continue
   }
   set clocks [lsort [lmap clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {get_name $clock}]]
+  lappend clocks [[[$inst findITerm CLK] getNet] getName]
   lassign [$inst getLocation] x y
   set band [expr {int($y / ($band_height * $dbu))}]
   set along [expr {$band % 2 == 0 ? $x : -$x}]

@@ -41,3 +41,49 @@ leaves (0.60 ns against 50 ps) fail. The receiver pin arrives at 0.75 ns,
 inside its limit, but 1.8 ns after it the receiver's registers lie below the
 core's window. The host port needs a tree of its own over the DDR cells and
 their edge multiplexers, which the tree builder does not see as sinks.
+
+cts-c to cts-f: the gates lost their clock
+------------------------------------------
+
+The scan shift simulation of route-b's netlist shifted unknown values out of
+three chains. Tracing one chain's clock back from a FIFO entry flop stopped at
+its clock gate, whose CLK pin had no net. Counted on each database::
+
+  5_place: 0 of 93 gates without CLK
+  6_cts_tree: 89 of 93 gates without CLK
+
+cts-b had stacked all 93 gates on one point, and the tree builder's
+clustering dropped 89 of them from the tree. So route-b's registers behind
+those gates were unclocked, its clock and timing figures leave them out, and
+they are not comparable with later runs. The tree stage now stands the gates
+in a grid 15 um apart and fails if any clock pin has lost its net.
+
+With the gates clocked, the gated registers (about 3,700 of 4,200) came out
+3 ns later than the ungated ones (cts-c). Three changes followed, each read
+from the expanded clock paths:
+
+- cts-d: the gates hang on a net of their own (``clk_core_gates``), which
+  leaves the trunk ahead of its last buffer. On the trunk's last net the tree
+  builder had balanced them with the SRAM clock pins across the array.
+- cts-e: each gate drives a ``sg13g2_buf_16`` beside it. The gate cell alone
+  drove up to 0.19 pF to the root of its own tree, with 1.16 ns of slew.
+- cts-f: branches whose registers' mean latency lies early get delay cells
+  ahead of that buffer, round by round, up to the latency that nine tenths of
+  the registers reach. A first version also counted the receiver's pin, whose
+  branch leaves the first trunk buffer, and so delayed the whole tree in each
+  round.
+
+===============================  ===========  ===========  ===========
+clk_core registers, slow, from   cts-c        cts-e        cts-f
+the clock source (ns)
+===============================  ===========  ===========  ===========
+earliest                         4.10         4.18         about 5.0
+latest                           9.27         6.66         6.5
+bulk                             7.0 to 8.5   4.0 to 5.5   5.5 to 6.0
+===============================  ===========  ===========  ===========
+
+The source figures include 1.67 ns of the board driver into 8 pF and 0.14 ns
+of the pad. In cts-f the hold repair still added 3,876 buffers. The scan
+chains were stitched in order of clock name and place, so a chain hopped
+between branches of the tree at every few flops, and each hop needs hold
+delay in shift. The chains are now stitched branch by branch (cts-g).
