@@ -60,7 +60,7 @@ INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl constraints/func.sdc
 INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl constraints/func.sdc
 INPUTS_route = flow/7_route.tcl
 INPUTS_final = flow/8_eco.tcl
-INPUTS_gds = flow/9_gds.sh $(wildcard flow/gds_*.py)
+INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
 synth: $(FLOW_RESULTS)/1_synth.v
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.inputs

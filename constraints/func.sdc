@@ -51,10 +51,9 @@ set typical_only [get_lib_cells {*/slink_rx */sg13g2_IOPadAnalog}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
-source /opt/signoff/sdc.tcl
-
 # spi, mode 0
-set spi_outside [at_mean_arrival spi_sclk]
+# The budgets count from the clock edge at the pins, as the master sees it.
+set spi_outside [list -clock spi_sclk]
 set_input_delay {*}$spi_outside -min 10.0 [get_ports {spi_mosi spi_csn}]
 set_input_delay {*}$spi_outside -max 90.0 [get_ports {spi_mosi spi_csn}]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]

@@ -31,10 +31,9 @@ set typical_only [get_lib_cells {*/slink_rx */sg13g2_IOPadAnalog}]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
-source /opt/signoff/sdc.tcl
-
 # tester ports
-set tester [at_mean_arrival clk_core]
+# The budgets count from the clock edge at the pins, as the tester sees it.
+set tester [list -clock clk_core]
 set tester_inputs [get_ports {host_data[*] host_clk spi_sclk spi_csn spi_mosi}]
 set scan_outputs [get_ports {host_data[*]}]
 set_input_delay {*}$tester -min 0.0 $tester_inputs

@@ -27,6 +27,8 @@ proc place_buffer {name master_name x y input output} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
+  [$inst findITerm VDD] connect [$::block findNet VDD]
+  [$inst findITerm VSS] connect [$::block findNet VSS]
   return $inst
 }
 

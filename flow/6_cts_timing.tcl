@@ -1,8 +1,9 @@
-# The constraints are read with the tree built, so that the port budgets
-# count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 set input 6_cts_tree.odb
 source flow/load.tcl
+
+# sign-off's clock arrival helpers, for the latency balance
+source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -33,6 +34,8 @@ proc insert_before {iterm master_name name} {
   [$inst findITerm A] connect $net
   [$inst findITerm X] connect $output
   $iterm connect $output
+  [$inst findITerm VDD] connect [$::block findNet VDD]
+  [$inst findITerm VSS] connect [$::block findNet VSS]
   return $inst
 }
 

@@ -8,6 +8,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 
+# pad ring
+# No signal wire may cross the I/O cells, whose supply rails are pins that
+# the router would short. The ring is blocked on the signal layers up to 2 um
+# short of the pads' inner edge, where their core-side pins end.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set depth [expr {round(318.0 * $dbu)}]
+set width [$die xMax]
+set height [$die yMax]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach box [list [list 0 0 $width $depth] [list 0 [expr {$height - $depth}] $width $height] \
+      [list 0 0 $depth $height] [list [expr {$width - $depth}] 0 $width $height]] {
+    odb::dbObstruction_create $block $tech_layer {*}$box
+  }
+}
+
 # global routing
 # Metal2 and Metal3 keep some room for pin access in the rows. The channels
 # between the SRAMs have no other vertical tracks, so the margins stay small.

@@ -18,16 +18,14 @@ proc extract {} {
   }
 }
 
-# timing of the routed database
-extract
-report_checks -scenes slow -path_delay max -group_path_count 1 -format slack_only
-report_checks -scenes fast -path_delay min -group_path_count 1 -format slack_only
-
 # repair
 # Hold misses and the last setup misses are mended on the routed database.
 # Only the nets whose pins moved or changed are routed again.
 # ECO_REPAIR=0 writes the routed database out as it is.
+# The repair reads parasitics from the saved global route: extraction would
+# drop the detailed router's patches, which the final database must keep.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  estimate_parasitics -global_routing
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
@@ -44,7 +42,24 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   check_antennas -report_file $reports/8_eco_antennas.rpt
 }
 
+# supply pins of every cell, repair buffers included
+global_connect
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins > 0} {
+  puts "Error: $open_pins supply pins unconnected"
+  exit 1
+}
+
 # final database and views
+# They are written before extraction, which drops the router's patches.
 write_db $results/8_eco.odb
 write_db $results/final.odb
 write_def $results/final.def

@@ -60,18 +60,17 @@ python3 "$kit/libs.tech/klayout/tech/drc/run_drc.py" --path="$results/final.gds"
   --density_only --density_thr="$threads" --run_dir="$work/density" >> "$log" 2>&1
 status=$?
 set -e
-{
-  echo
-  grep -h "for chip area" "$log" | sed 's/.*: //'
-  grep -h "Density % =" "$log" | sed 's/.*: //; s/ Density % = / /'
-  grep -ho "<category>'[^<]*'</category>" "$work"/density/*.lyrdb | sort | uniq -c \
-    | sed "s/<category>'\(.*\)'<\/category>/\1/; s/^ *\([0-9]*\) \(.*\)/\2 windows \1/" \
-    | awk '{ print "violated " $0 }'
-} | tee -a "$report"
 if ! grep -q "Density % =" "$log"; then
   echo "Error: the density check did not finish, see $log"
   exit 1
 fi
+{
+  echo
+  grep -h "for chip area" "$log" | sed 's/.*) : //'
+  grep -h "Density % =" "$log" | sed 's/.*) : //; s/ Density % = / /'
+  { grep -ho "<category>'[^<]*'</category>" "$work"/density/*.lyrdb || true; } | sort | uniq -c \
+    | sed "s/<category>'\(.*\)'<\/category>/\1/; s/^ *\([0-9]*\) \(.*\)/violated \2, markers \1/"
+} | tee -a "$report"
 if [[ $status != 0 ]]; then
   echo "Error: density rules violated, see $report"
   exit 1

@@ -1,4 +1,5 @@
 # usage: klayout -zz -r flow/layout_image.py -rd def=DEF -rd lefs="A.lef B.lef" -rd png=OUT [-rd size=800]
+#        [-rd gds=GDS]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -14,6 +15,8 @@ top = source.top_cell()
 
 # groups of instances, drawn in this order
 colors = {
+    "fill": 0xdcedc8,
+    "seal": 0x212121,
     "pads": 0x9e9e9e,
     "sram": 0x5c6bc0,
     "receiver": 0x8d6e63,
@@ -60,6 +63,20 @@ for instance in top.each_inst():
     cell.shapes(layers[key]).insert(box)
     if key == "receiver":
         cell.shapes(outline).insert(box.enlarged(int(30 / source.dbu), int(30 / source.dbu)))
+
+# Activ fill and seal ring of the streamed layout
+if "gds" in globals():
+    layer_map = pya.LayerMap()
+    layer_map.map(pya.LayerInfo(1, 22), 0)
+    layer_map.map(pya.LayerInfo(39, 0), 1)
+    stream_options = pya.LoadLayoutOptions()
+    stream_options.set_layer_map(layer_map, False)
+    stream = pya.Layout()
+    stream.read(gds, stream_options)
+    for key, number, datatype in (("fill", 1, 22), ("seal", 39, 0)):
+        index = stream.find_layer(number, datatype)
+        if index is not None:
+            cell.shapes(layers[key]).insert(stream.top_cell().shapes(index))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -76,9 +76,9 @@ database = None
 
 # The receiver has no layout of its own here. Its cell stays empty under its
 # own name, so that the receiver's GDS can replace it by name.
-allowed = re.compile(globals().get("allow_empty") or "$^")
+may_be_empty = re.compile(globals().get("allow_empty") or "$^")
 empty = [cell.name for cell in layout.each_cell()
-         if cell.is_empty() and cell.name != receiver and not allowed.fullmatch(cell.name)]
+         if cell.is_empty() and cell.name != receiver and not may_be_empty.fullmatch(cell.name)]
 if empty:
     fail(f"cells without layout: {' '.join(sorted(empty))}")
 orphans = [cell.name for cell in layout.each_cell() if cell.parent_cells() == 0 and cell.name != design]
@@ -118,92 +118,131 @@ for index in layout.layer_indexes():
     if info.datatype == 0 and info.layer != 63:
         ring.insert(seal_cell.begin_shapes_rec(index))
 ring.merge()
+near = ring.sized(int(4.9 * um))
 design_area = pya.Region([inst.bbox() for inst in chip.each_inst() if not inst.bbox().empty()])
+hits = []
 for index in layout.layer_indexes():
     if layout.get_info(index).layer != 189:
         design_area.insert(chip.shapes(index))
-if not (ring.sized(int(4.9 * um)) & design_area).is_empty():
-    fail("seal ring within 4.9 um of the pad ring")
-inside = ring.holes().bbox()
-ring_depth = max(inside.left - die.left, inside.bottom - die.bottom, die.right - inside.right, die.top - inside.top)
+        hit = near & pya.Region(chip.shapes(index))
+        if not hit.is_empty():
+            hits.append(f"{layout.get_info(index)} {hit.bbox().to_dtype(dbu)}")
+hits += [f"{inst.cell.name} {inst.bbox().to_dtype(dbu)}" for inst in chip.each_inst()
+         if not (near & pya.Region(inst.bbox())).is_empty()]
+if hits:
+    fail(f"{len(hits)} objects within 4.9 um of the seal ring: {'; '.join(hits[:6])}")
+inside = min((pya.Region(polygon).holes() for polygon in ring.each()), key=lambda hole: hole.area())
+edge = inside.bbox()
+ring_depth = max(edge.left - die.left, edge.bottom - die.bottom, die.right - edge.right, die.top - edge.top)
 reach = design_area.bbox()
 pad_depth = min(reach.left - die.left, reach.bottom - die.bottom, die.right - reach.right, die.top - reach.top)
 note(f"seal ring {boundary.to_dtype(dbu)}, inner edge {ring_depth * dbu:.1f} um and pad ring "
      f"{pad_depth * dbu:.1f} um inside the die edge")
-interior = ring.holes().sized(-5 * um)
+interior = inside.sized(-5 * um)
 chip.insert(pya.CellInstArray(seal_cell.cell_index(), pya.Trans())).flatten()
 seal_cell.prune_cell()
 
-# fill regions
-# Activ and GatPoly fill keeps clear of every cell, by 1.5 um from the outline
-# because the cells' NWell reaches 0.39 um beyond it and the fill rules ask for
-# 1.1 um. Metal fill keeps its space to drawn metal in each tile.
+# fill patterns
+# Each entry gives the fill layers with their inset in the fill cell, the
+# fill cells from large to small (size and pitch in um), and the space to
+# drawn shapes and to other fill. Activ fill lies under GatPoly fill, which
+# encloses it by 0.2 um. Activ and GatPoly fill keep 1.1 um from everything
+# of every cell, and the GDS bounding box of a cell holds its NWell overhang.
 open_area = interior - pya.Region(keepout_box)
 cells = pya.Region([inst.bbox() for inst in chip.each_inst() if not inst.cell.name.startswith("VIA_")])
-front_end = {
-    "name": "Activ", "pitch": 5.0, "allowed": open_area - cells.sized(int(1.5 * um)),
-    "shapes": [(1, (0.65, 0.65, 4.35, 4.35)), (5, (0.45, 1.0, 4.55, 4.0))], "space": {},
-}
-patterns = [front_end]
+patterns = [("Activ", {5: 0.0, 1: 0.2}, [(4.15, 5.0), (2.0, 2.85)], None, 0.85, open_area - cells.sized(int(1.1 * um)))]
 for number, name in metals.items():
-    size, pitch, space = (4.0, 5.0, 0.6) if name.startswith("Metal") else (8.0, 11.0, 3.0)
-    patterns.append({
-        "name": name, "pitch": pitch, "allowed": open_area - obstructed[number],
-        "shapes": [(number, (0, 0, size, size))], "space": {number: space},
-    })
+    if name.startswith("Metal"):
+        sizes = [(4.0, 5.0), (2.0, 2.6), (1.0, 1.6)]
+        patterns.append((name, {number: 0.0}, sizes, 0.5, 0.6, open_area - obstructed[number]))
+    else:
+        patterns.append((name, {number: 0.0}, [(8.0, 11.0), (5.0, 8.0)], 3.0, 3.0, open_area - obstructed[number]))
 
 
 class Filler(pya.TileOutputReceiver):
-    def __init__(self, pattern):
-        self.cell = layout.create_cell(f"fill_{pattern['name']}")
-        for number, box in pattern["shapes"]:
-            self.cell.shapes(layout.layer(number, 22)).insert(pya.DBox(*box).to_itype(dbu))
-        self.holder = layout.create_cell(f"fill_{pattern['name']}_holder")
+    def __init__(self, name, layers, size, pitch, grid, space):
+        self.layers = list(layers)
+        self.space = space
+        self.cell = layout.create_cell(f"fill_{name}")
+        for number, inset in layers.items():
+            box = pya.DBox(inset, inset, size - inset, size - inset)
+            self.cell.shapes(layout.layer(number, 22)).insert(box.to_itype(dbu))
+        self.holder = layout.create_cell(f"fill_{name}_holder")
         self.box = self.cell.bbox()
-        self.step = int(round(pattern["pitch"] * um))
+        self.step = int(round(pitch * um))
+        self.grid = grid
 
-    # A tile keeps the fill cells whose lower left corner lies in it, so cells
-    # across a tile edge are placed exactly once.
+    # On the common grid a tile keeps the cells whose lower left corner lies in
+    # it, so a cell across a tile edge is placed exactly once.
     def put(self, ix, iy, tile, region, dbu, clip):
-        window = pya.Box(tile.left, tile.bottom, tile.right + self.box.width() - 1, tile.top + self.box.height() - 1)
-        self.holder.fill_region(region & pya.Region(window), self.cell.cell_index(), self.box,
-                                pya.Vector(self.step, 0), pya.Vector(0, self.step), die.p1, None, pya.Vector(), None)
+        origin = None
+        if self.grid:
+            window = pya.Box(tile.left, tile.bottom, tile.right + self.box.width() - 1, tile.top + self.box.height() - 1)
+            region = region & pya.Region(window)
+            origin = die.p1
+        self.holder.fill_region(region, self.cell.cell_index(), self.box, pya.Vector(self.step, 0),
+                                pya.Vector(0, self.step), origin, None, pya.Vector(), None)
 
 
-# fill
-border = 20
-processor = pya.TilingProcessor()
-processor.dbu = dbu
-processor.frame = interior.bbox().to_dtype(dbu)
-processor.tile_size(100, 100)
-processor.tile_border(border, border)
-processor.threads = threads
-fillers = []
-for pattern in patterns:
-    name = pattern["name"]
-    processor.input(f"{name}_allowed", pattern["allowed"])
-    script = f"var area = _tile.sized({border * um}) & {name}_allowed;"
-    for number, space in pattern["space"].items():
-        processor.input(f"{name}_drawn", layout, chip.cell_index(), layout.layer(number, 0))
-        script += f" area = area - {name}_drawn.sized({int(round(space * um))});"
-    fillers.append(Filler(pattern))
-    processor.output(f"{name}_fill", fillers[-1])
-    processor.queue(script + f" _output({name}_fill, area, false)")
-processor.execute("fill")
+# The large cells lie on one grid. Smaller cells find their own origin in
+# each polygon left over, and their tiles stop half a fill space short of the
+# tile edge, so that they keep the fill space across it.
+def fill(step):
+    grid = step == 0
+    border = 20
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.frame = interior.bbox().to_dtype(dbu)
+    processor.tile_size(100, 100)
+    processor.tile_border(border, border)
+    processor.threads = threads
+    fillers = []
+    for name, layers, sizes, drawn_space, fill_space, allowed in patterns:
+        if step >= len(sizes):
+            continue
+        size, pitch = sizes[step]
+        processor.input(f"{name}_allowed", allowed)
+        if grid:
+            script = f"var area = _tile.sized({border * um}) & {name}_allowed;"
+        else:
+            outer = next(iter(layers))
+            processor.input(f"{name}_fill", layout, chip.cell_index(), layout.layer(outer, 22))
+            script = (f"var area = (_tile.sized({-int(fill_space * um / 2)}) & {name}_allowed)"
+                      f" - {name}_fill.sized({int(fill_space * um)});")
+        if drawn_space:
+            processor.input(f"{name}_drawn", layout, chip.cell_index(), layout.layer(next(iter(layers)), 0))
+            script += f" area = area - {name}_drawn.sized({int(drawn_space * um)});"
+        fillers.append(Filler(name, layers, size, pitch, grid, fill_space))
+        processor.output(f"{name}_fill_out", fillers[-1])
+        processor.queue(script + f" _output({name}_fill_out, area, false)")
+    processor.execute("fill")
+
+    # Two polygons of a region can meet at a corner, and their cells then come
+    # closer than the fill space. Such cells are dropped.
+    for filler in fillers:
+        filler.holder.flatten(True)
+        outer = pya.Region(filler.holder.shapes(layout.layer(filler.layers[0], 22)))
+        close = outer.interacting(outer.space_check(int(round(filler.space * um))).polygons(1))
+        for number in filler.layers:
+            index = layout.layer(number, 22)
+            chip.shapes(index).insert(pya.Region(filler.holder.shapes(index)).not_interacting(close))
+        filler.holder.delete()
+
+
+for step in range(3):
+    fill(step)
 
 names = {1: "Activ", 5: "GatPoly", **metals}
 note(f"{'fill':10s} {'layer':>6s} {'shapes':>8s} {'mm2':>7s}")
-for filler in fillers:
-    filler.holder.flatten(True)
-    for index in layout.layer_indexes():
-        shapes = filler.holder.shapes(index)
-        if not shapes.is_empty():
-            info = layout.get_info(index)
-            area = pya.Region(shapes).area() * dbu * dbu * 1e-6
-            note(f"{names[info.layer]:10s} {info.layer:>3d}/{info.datatype:<2d} {shapes.size():8d} {area:7.3f}")
-            chip.shapes(index).insert(shapes)
-    filler.holder.delete()
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    shapes = chip.shapes(index)
+    if info.datatype == 22 and not shapes.is_empty():
+        area = pya.Region(shapes).area() * dbu * dbu * 1e-6
+        note(f"{names[info.layer]:10s} {info.layer:>3d}/{info.datatype:<2d} {shapes.size():8d} {area:7.3f}")
 
+if [cell.name for cell in layout.top_cells()] != [design]:
+    fail(f"top cells {' '.join(cell.name for cell in layout.top_cells())}")
 layout.write(out)
 with open(report, "w") as file:
     file.write("\n".join(lines) + "\n")

@@ -1,5 +1,10 @@
-route-a and route-b: the first routed database
+route-a to route-c: the first routed databases
 ==============================================
+
+route-b's clock tree had left 89 of the 93 clock gates without a clock
+(``runs/cts-trunk.rst``), so its timing and clock figures below leave out
+most registers and are kept only as a record. route-c is the database that
+the first whole sign-off run read (``runs/signoff-1.rst``).
 
 The first pass through the routing stage, on the clock tree database of
 cts-b (``build/flow``, RTL of commit 01143fa). It was meant to show every
@@ -69,3 +74,31 @@ Utilization rose from 52.0% at the floorplan to 61.7% through the clock tree
 (buffers of the trunk, the tree and 467 hold buffers) and repair. Not run on
 this database yet: the keep-out, AVDD/AVSS and electromigration checks, which
 need the GDS and sign-off's IR analysis, and the whole sign-off run.
+
+route-c
+-------
+
+route-c routed the database of cts-g (gates kept on the tree, 2,871 hold
+buffers) with the same settings as route-b. The extra cells made global
+routing worse (overflow 11,244, 3,344 of it where tracks exist), and detailed
+routing ended at 9,132 markers after 8 iterations, with 241 antenna nets.
+Timing on the extracted database::
+
+  slow setup: clk_core -7.45 ns, asynchronous -5.40 ns, host_fclk -8.63 ns
+  fast hold:  clk_core -1.80 ns, host_fclk -5.65 ns
+
+=====================  ======  ==============================================
+Check                  Result  Figures (route-c)
+=====================  ======  ==============================================
+receiver boundary      pass    slow: outputs setup 2.813 ns, hold 0.334 ns;
+                               inputs setup 0.687 ns, hold 3.389 ns
+clock latency, skew    fail    slow: sinks 3.245 to 6.206 ns (late 6.517 ns),
+                               skew 3.718 ns, rx_clk 0.723 ns
+host port skew         fail    slow: 4.257 ns at host_data[15]
+utilization            fail    67.0% of 0.998 mm2 free core
+scan shift, final net  pass    four chains of 1,075 to 1,076 flops, 1,075
+                               shift cycles each, pattern intact
+four-state reset       pass    no control output unknown after reset
+=====================  ======  ==============================================
+
+The scan shift failure of route-b came from the unclocked gates, and is gone.

@@ -26,3 +26,6 @@ cts-a,2026-12-23,01143fa,clock tree,,,,,,,gates on their registers; gated branch
 cts-b,2026-12-23,a02de45,clock tree,0.95,,0.08,,,,gates at the trunk end; skew 2.78 ns; host_fclk -6.19 ns
 route-a,2026-12-23,a02de45,global route (stopped),,,,8720,,,antenna repair stalled on one thread
 route-b,2026-12-23,d0a3d85,detailed route,-1.66,-244.78,-1.00,,4825,615566,8 iterations; markers mostly in the pad ring; 254 antenna nets; utilization 61.7 %
+cts-g,2026-12-23,55a00c3,clock tree,-0.46,,0.00,,,,gates kept on the tree; 2871 hold buffers; branch balance
+route-c,2026-12-23,55a00c3,detailed route,-7.45,-1107.75,-1.80,11244,9132,668480,8 iterations; 241 antenna nets; utilization 67.0 %
+signoff-1,2026-12-23,55a00c3,whole sign-off,-9.205,,-2.699,,35183,668480,SIGNOFF FAIL; 18 checks pass; router markers 19102

@@ -154,3 +154,24 @@ reason = "sub-LVDS inputs, joined through analog pads to the receiver alone and 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched after synthesis between host_data[3:0] and the scan_out buffers on host_data[7:4], which keep their functional values while test_mode and scan_en are low"
+
+# outline, fixed at the RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 2551.0
+max = 2551.0
+
+[[goal]]
+figure = "die_height_um"
+min = 2909.0
+max = 2909.0
+
+[[goal]]
+figure = "core_width_um"
+min = 1875.36
+max = 1875.36
+
+[[goal]]
+figure = "core_height_um"
+min = 2233.98
+max = 2233.98

@@ -17,51 +17,53 @@ are in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. The first full pass has a routed database
-(route-b) that still breaks the rules in thousands of places. Figures name
-the run (under `runs/`) and the commit that gave them.
+The design is not signed off. The first whole sign-off run
+(`runs/signoff-1.rst`, on the routed database route-c) ends in SIGNOFF FAIL:
+18 checks pass, and grid, routing, antenna, ir, drc, lvs, slack, clocks,
+electrical, sdc, goals and record fail. Its GDS is not one to hand off.
+Figures name the run (under `runs/`) and the commit that gave them.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | bench workload, a02de45 |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design, bench bound 11 | bench, a02de45 |
-| FIFO peak occupancy | within 64 | 55 | bench workload, a02de45 |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass; 97.5% lines, 96.2% branches; mutants 30/30 and 19/20 | 01143fa |
-| Logic cells | about 32,000 | 25,338 at NUM_HYP = 2 | `runs/synthesis.rst` |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-1, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench bound 11 (workload), 122 in the host run, whose bound counts a word held while host_clk is stopped | signoff-1 |
+| FIFO peak occupancy | within 64 | 55 | signoff-1 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass on RTL, synthesized and final netlists; 97.5% lines, 96.2% branches | signoff-1 |
+| Logic cells | about 32,000 | 25,338 at NUM_HYP = 2; 30,324 cells synthesized in all | `runs/synthesis.rst`, signoff-1 |
 | Die and core | near square, 52% of the free core | die 2,551 x 2,909 um (7,420,859 um2), core 1,875.36 x 2,233.98 um | `runs/floorplan-columns.rst` |
-| Utilization | 52% of the free core | 52.0% at the floorplan, 61.7% routed | route-b |
-| clk_core setup, slow, 5% OCV | met | -1.66 ns routed (+0.95 ns after the clock tree) | `runs/route-1.rst` |
-| Hold, fast | met | -1.00 ns routed (+0.08 ns after the clock tree) | `runs/route-1.rst` |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 6.31 ns late, rx_clk 0.73 ns | `runs/route-1.rst` |
-| Clock skew | 0.8 ns | 3.86 ns | `runs/route-1.rst` |
-| Host port | each pad within 1.5 ns of host_fclk | 3.66 ns at host_data[11]; host_fclk setup -8.12 ns | `runs/route-1.rst` |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.43 ns) | `runs/route-1.rst` |
-| Routing | no marker, signals on Metal1 to Metal5 | 4,825 router markers (mostly shorts in the pad ring), 254 antenna nets | `runs/route-1.rst` |
-| IR drop, EM, DRC, LVS | 3% per rail, DC limits, clean | not yet run on the routed database | |
+| Utilization | 52% of the free core | 52.0% at the floorplan, 67.0% routed | route-c |
+| Setup, slow, 5% OCV, every mode | met | func -9.205 ns; spi recovery -6.55 ns | signoff-1 |
+| Hold, fast and slow | met | -2.699 ns | signoff-1 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 6.52 ns late, rx_clk 0.72 ns | route-c |
+| Clock skew | 0.8 ns | 3.72 ns | route-c |
+| Host port | each pad within 1.5 ns of host_fclk | 4.26 ns at host_data[15]; output setup -3.40 ns | route-c, signoff-1 |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.33 ns) | route-c |
+| Routing, antennas | no marker | 19,102 router markers, 239 antenna nets | signoff-1 |
+| DRC, LVS | clean | 35,183 DRC markers in 29 rules; LVS 26 shorts | signoff-1 |
+| Power, IR drop, EM | 3% per rail, DC limits | 93.5 mW; IR not run (317 cells without supply net); EM not run | signoff-1 |
+| Scan | four chains within 5%, shift through every chain | 1,075 to 1,076 flops, shift passes on the final netlist | route-c |
 
 ## Status
 
 RTL freeze: commit 01143fa. Later RTL changes need a reason from a report, a
 review finding or a failing test. The outline is fixed at the die and core
-above.
+above, and the sign-off configuration holds it as goals.
 
 Closed: specification and interface documents, the bit-exact model with its
 generated cases, the full-size RTL, the receiver views, the chip testbench
 (eight runs, BENCH PASS), constraints for the three modes, and the flow from
-synthesis through scan, floorplan, power grid, placement, clock tree and
-routing, with its own checks.
+synthesis through scan, floorplan, power grid, placement, clock tree,
+routing, ECO and GDS, with the project's own checks and the hand-off targets.
 
-Open items stand in `signoff/pending`, with their figures:
+Every miss stands in `signoff/pending` with its figure. The largest are:
 
-- Global routing still overflows at the array's lower edge, and its detours
-  over the pad ring become most of the router's 4,825 markers. Antenna repair
-  is not yet in the routing stage.
+- Global routing overflows at the array's lower edge, where only the channels
+  and the east strip have vertical tracks, and its detours over the pad ring
+  become most of the router's markers (`runs/route-1.rst`).
 - The clock tree misses its latency and skew targets, and the host port has
   no tree of its own over its DDR cells (`runs/cts-trunk.rst`).
-- The scan shift simulation fails on the routed netlist, and the cause is
-  not yet known.
-- No whole sign-off run, GDS check, IR drop, EM or LVS figure exists yet for
-  the routed database.
+- Antenna repair is not yet in the routing stage, and the ECO stage has not
+  yet been run with its repair.
 - The mutant draw `--seed 2` catches 24 of 30 (the bar is 26). The default
   draw, which CI and sign-off judge, passes (`runs/mutants.rst`).
 - The empty-slot code of the receiver (strength 0) and the bond map of the
