@@ -991,11 +991,16 @@ trunk of ``sg13g2_buf_16`` cells placed by the clock tree script, 500 um apart,
 from the pad north and then east to the centre of gravity of the tree's sinks
 (about x = 1,714 um, y = 942 um), followed by a balanced tree that the tree
 builder makes from there with leaf clusters of at most eight sinks (the
-kit's fanout limit) and a buffer every 250 um. Every clock gate is placed at
-the end of the trunk, so that a gated branch starts where the ungated tree
-starts. The receiver's clock pin has a branch of its own from the first trunk
-buffer, lengthened by small buffers toward 1.8 ns before the registers' mean
-arrival.
+kit's fanout limit) and a buffer every 250 um.
+
+Every clock gate stands in a grid 15 um apart at the end of the trunk, on a
+net of its own (``clk_core_gates``) that leaves the trunk ahead of its last
+buffer, and drives a ``sg13g2_buf_16`` beside it, so that its branch starts
+where the ungated tree starts. Branches whose registers' mean latency lies
+early get delay cells ahead of that buffer, round by round, up to the latency
+that nine tenths of the registers reach. The receiver's clock pin has a branch
+of its own from the first trunk buffer. Scan chains are stitched branch by
+branch, because every shift path between two branches needs hold delay.
 
 ``host_clk`` is balanced over the east DDR cells and ``host_fclk``. The DDR
 cells abut their pads, and the ``host_clk`` leaves to them match within 50 ps.
