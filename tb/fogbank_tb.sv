@@ -357,6 +357,12 @@ module fogbank_tb;
   // the write edge of a first point is not visible, so the latest edge from which the word
   // could still reach the pads at its read edge is used. A word read behind a backlog would
   // overstate it, so only first points read at their first chance are counted.
+  // A first point read soon after host_clk restarts may have been written long before, while
+  // the clock was stopped, so it gives no bound on the latency.
+  realtime host_restart_time = -1.0e9;
+  always @(posedge host_running)
+    host_restart_time = $realtime;
+
   function automatic void measure_latency(realtime read_time);
     realtime limit;
     longint write_edge;
@@ -374,7 +380,7 @@ module fogbank_tb;
       return;
     end
     start = frame_starts.pop_front();
-    if (!drained)
+    if (!drained || limit < host_restart_time + 2.0 * HOST_PERIOD)
       return;
     latency = int'(write_edge - start);
     latency_count++;
