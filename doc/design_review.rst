@@ -86,9 +86,10 @@ that covers the case.
        channel between them all halo with no rows. At a 2,275 um core only
        three pairs fit, because two stacked pairs need 1,782 um against
        1,525 um free above the receiver.
-     - Macros at R90, which the LEF allows, pairs facing a 60 um row channel
-       with small pin-edge halos, four pairs in about 1,780 x 1,450 um above
-       the receiver. The kit's DRC is run on a rotated macro first.
+     - Macros at R90, which the LEF allows, pairs facing a row channel (60 um
+       in the plan, 100 um since place-r2) with small pin-edge halos, four
+       pairs in about 1,800 x 1,400 um above the receiver, one column per
+       hypothesis. The kit's DRC is run on a rotated macro first.
      - floorplan script and its CI check, R90 DRC run, first placed run
    * - R8
      - serious
@@ -98,9 +99,9 @@ that covers the case.
      - Hold met by delay cells at fb_ingest's inputs, which have more than
        6 ns of setup slack, or by clocking those flops early within the skew
        window.
-     - placed timing (setup slack at fb_ingest), signoff timing at slow and
-       fast with the per-pin receiver boundary report (not built yet, needs
-       the clock tree)
+     - signoff timing at slow and fast, and the receiver boundary report
+       (``scripts/timing_report.sh rx_boundary``), which passes on route-c
+       with 0.33 ns of least hold margin at the receiver outputs
    * - R9
      - moderate
      - Setup uncertainty of 0.6 ns leaves 0.9 ns of the 1.5 ns host window.
@@ -111,7 +112,9 @@ that covers the case.
        their pads, ``host_clk`` leaves matched within 50 ps, pad pins listed
        as board loads.
      - signoff timing of the host ports on both edges and the port skew
-       script (not built yet, needs clock tree and routing)
+       report (``scripts/timing_report.sh host_port_skew``). Both fail on
+       route-c (4.26 ns of skew), because ``host_clk`` has no tree of its own
+       over the DDR cells yet
    * - R10
      - moderate
      - A FIFO of 128 points (about 2,300 flops) against a need of 64 adds
