@@ -187,6 +187,107 @@ that covers the case.
      - test=review (columns 200 to 231: the direct line is lost for two
        profiles while the reflection stays, then returns weaker than it)
 
+Review of the layout changes
+----------------------------
+
+The floorplan with one SRAM column per hypothesis and the designed
+``clk_core`` structure (trunk, clock gates at the trunk end, branch balance)
+changed the plan, so they were reviewed in the same way, on the database of
+route-c and the reports of signoff-1. None of these faults is fixed yet, and
+each stands among the open items of the next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - serious
+     - The tree builder rebuilds the trunk and the gate net. Its macro root
+       for the ungated tree sits 2.1 mm from the trunk end, and the clock of
+       the SRAM pins of hypothesis 1, bank 1 runs through 16 stages and
+       8.3 mm of wire for a 1.36 mm distance.
+     - Open. Keep the trunk and gate nets out of the tree builder, build
+       trees only from the gate buffers and the last trunk net, and fail the
+       stage on a clock wire much longer than its distance.
+     - clock latency report (skew 3.72 ns on route-c)
+   * - L2
+     - serious
+     - The balance target (the 90th percentile, 4.06 ns from the pad) lies
+       above the 3.5 ns limit, so 4,217 sinks end beyond it. Padding cannot
+       pull in the tail, whose gates' registers span up to 1.8 mm.
+     - Open. Cap the target at 3.0 ns and shorten the tail by placing each
+       gate at its registers, fed from a balanced gate net.
+     - clock latency report
+   * - L3
+     - serious
+     - The SRAM clock pins hang on the ungated tree and lag their gated write
+       registers by 0.35 to 1.16 ns, where the plan lets them lead by up to
+       0.5 ns. With the inputs' 1.04 ns hold at slow, about 800 hold cells
+       go to 330 SRAM input pins.
+     - Open. Clock each pair's SRAM pins from its own registers' branch.
+     - signoff timing hold; hold cell count in the clock tree stage
+   * - L4
+     - serious
+     - The receiver branch is tuned with its delay cell at the receiver's
+       origin, which the legalizer then moves by 1,070 um, so ``rx_clk``
+       ends at 0.72 ns and the receiver's registers at 2.49 ns, outside the
+       core's window. The tuning also reads the registers' mean in the wrong
+       unit.
+     - Open. Place the cell at the branch buffer, legalize before measuring,
+       and target the registers' mean less 1.8 ns within 1.6 ns.
+     - receiver boundary and clock latency reports
+   * - L5
+     - serious
+     - Hold is repaired in the functional mode only, but test mode puts the
+       host and SPI domains on ``clk_core``. Shift hold at fast fails on
+       383 endpoints in signoff-1, worst -1.69 ns, and a chain head from
+       ``host_data[2]`` misses by 1.97 ns.
+     - Open. Add the shift mode to hold repair, scan inputs included.
+     - signoff timing, shift mode at fast
+   * - L6
+     - serious
+     - The column of hypothesis 0 stands above the receiver, and its only way
+       east is the 52 um gap under the array. The placer strings its Kalman
+       pipe over both channels and the band, and the eastern channel carries
+       1,346 of route-c's 3,344 overflows where tracks exist.
+     - Open. Widen the gap under the array with rows for a repeater stage of
+       hypothesis 0's words (latency 11 of 12 cycles), and keep the pipes out
+       of the channels.
+     - global routing overflow of the routing stage
+   * - L7
+     - serious
+     - Nothing places the host DDR cells at their pads, and the 74 um east
+       strip holds no room for them, so the edge multiplexer of
+       ``host_data[15]`` sits 1.55 mm from its pad. Host port skew is
+       4.26 ns.
+     - Open. Place every ``fb_ddr_out`` at its pad before global placement,
+       with a ``host_clk`` spine down the east strip.
+     - host port skew report, signoff timing of the host ports
+   * - L8
+     - serious
+     - The core is sized from the cells after scan only. The clock structure
+       and repair add 153,000 um2, which gives 67.0% of the free core. The
+       utilization checks also count the plain blockages (the gaps under and
+       inside the array) as blocked, which the specification's definition
+       does not.
+     - Open. Count only SRAMs, halos and the keep-out as blocked, and size
+       the core from the cell area after the tree and repair. This moves the
+       outline, so it needs a new freeze.
+     - utilization report, floorplan check
+   * - L9
+     - minor
+     - The specification's sizes table still gives the plan's halos,
+       pair sizes and keep-out sides, which the floorplan script no longer
+       uses, and places fb_spi_slave and fb_regs under the north pads, where
+       the array reaches the core's top edge.
+     - Open. Regenerate the table from the script's printout.
+     - reading of the specification against ``flow/3_floorplan.tcl``
+
 Open items
 ----------
 

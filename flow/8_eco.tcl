@@ -22,12 +22,14 @@ proc extract {} {
 # Hold misses and the last setup misses are mended on the routed database.
 # Only the nets whose pins moved or changed are routed again.
 # ECO_REPAIR=0 writes the routed database out as it is.
-# The repair reads parasitics from the saved global route: extraction would
-# drop the detailed router's patches, which the final database must keep.
+# The repair works on parasitics estimated from placement. Extraction in this
+# session would drop the router's patches, which the final database must
+# keep, and the extracted parasitics of 8_extract.tcl together with estimates
+# for the changed nets stop the repair (EST-0104).
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
-  estimate_parasitics -global_routing
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -placement
   repair_timing -setup -setup_margin 0.0
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.03
