@@ -99,6 +99,13 @@ utilization            fail    67.0% of 0.998 mm2 free core
 scan shift, final net  pass    four chains of 1,075 to 1,076 flops, 1,075
                                shift cycles each, pattern intact
 four-state reset       pass    no control output unknown after reset
+receiver keep-out      pass    nothing of ours over the receiver or in its
+                               keep-out but the straight pin connections
+AVDD and AVSS          fail    joined to VDD and VSS by router wires across
+                               the receiver's ring segment
+electromigration       fail    not run: sign-off wrote no IR current files
+ECO repair             fail    the stage's repair stops (EST-0104, RSZ-0074),
+                               so the final database is the routed one
 =====================  ======  ==============================================
 
 The scan shift failure of route-b came from the unclocked gates, and is gone.

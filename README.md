@@ -41,6 +41,7 @@ Figures name the run (under `runs/`) and the commit that gave them.
 | Routing, antennas | no marker | 19,102 router markers, 239 antenna nets | signoff-1 |
 | DRC, LVS | clean | 35,183 DRC markers in 29 rules; LVS 26 shorts | signoff-1 |
 | Power, IR drop, EM | 3% per rail, DC limits | 93.5 mW; IR not run (317 cells without supply net); EM not run | signoff-1 |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | keep-out clean; AVDD and AVSS shorted to the core supplies by router wires over the ring | route-c |
 | Scan | four chains within 5%, shift through every chain | 1,075 to 1,076 flops, shift passes on the final netlist | route-c |
 
 ## Status
@@ -62,8 +63,11 @@ Every miss stands in `signoff/pending` with its figure. The largest are:
   become most of the router's markers (`runs/route-1.rst`).
 - The clock tree misses its latency and skew targets, and the host port has
   no tree of its own over its DDR cells (`runs/cts-trunk.rst`).
-- Antenna repair is not yet in the routing stage, and the ECO stage has not
-  yet been run with its repair.
+- Antenna repair is not yet in the routing stage, and the ECO stage's repair
+  stops on the routed database (EST-0104, RSZ-0074), so the final database
+  is the routed one.
+- A review of the column floorplan and the clock structure found nine faults
+  (L1 to L9 in `doc/design_review.rst`), all open.
 - The mutant draw `--seed 2` catches 24 of 30 (the bar is 26). The default
   draw, which CI and sign-off judge, passes (`runs/mutants.rst`).
 - The empty-slot code of the receiver (strength 0) and the bond map of the
