@@ -59,7 +59,7 @@ INPUTS_pdn = flow/4_pdn.tcl
 INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl constraints/func.sdc
 INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl constraints/func.sdc
 INPUTS_route = flow/7_route.tcl
-INPUTS_final = flow/8_extract.tcl flow/8_eco.tcl
+INPUTS_final = flow/8_eco.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
 synth: $(FLOW_RESULTS)/1_synth.v
@@ -99,9 +99,12 @@ route: $(FLOW_RESULTS)/7_route.odb
 $(FLOW_RESULTS)/7_route.odb: $(FLOW_RESULTS)/6_cts.odb $(FLOW_RESULTS)/route.inputs
 	$(FLOW_STAGE) 7_route
 
+# The ECO repair stops on the routed database (RSZ-0074), so it is off by
+# default; ECO_REPAIR=1 runs it.
+ECO_REPAIR ?= 0
+export ECO_REPAIR
 final: $(FLOW_RESULTS)/final.odb
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/final.inputs
-	$(FLOW_STAGE) 8_extract
 	$(FLOW_STAGE) 8_eco
 
 gds: $(FLOW_RESULTS)/final.gds

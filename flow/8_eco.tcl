@@ -23,9 +23,9 @@ proc extract {} {
 # Only the nets whose pins moved or changed are routed again.
 # ECO_REPAIR=0 writes the routed database out as it is.
 # The repair works on parasitics estimated from placement. Extraction in this
-# session would drop the router's patches, which the final database must
-# keep, and the extracted parasitics of 8_extract.tcl together with estimates
-# for the changed nets stop the repair (EST-0104).
+# session would drop the router's patches, which the final database must keep.
+# As it stands the repair stops on a new buffer's net without a global route
+# (RSZ-0074), so the flow runs this stage with ECO_REPAIR=0.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   remove_fillers
   global_route -start_incremental

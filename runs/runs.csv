@@ -29,3 +29,5 @@ route-b,2026-12-23,d0a3d85,detailed route,-1.66,-244.78,-1.00,,4825,615566,8 ite
 cts-g,2026-12-23,55a00c3,clock tree,-0.46,,0.00,,,,gates kept on the tree; 2871 hold buffers; branch balance
 route-c,2026-12-23,55a00c3,detailed route,-7.45,-1107.75,-1.80,11244,9132,668480,8 iterations; 241 antenna nets; utilization 67.0 %
 signoff-1,2026-12-23,55a00c3,whole sign-off,-9.205,,-2.699,,35183,668480,SIGNOFF FAIL; 18 checks pass; router markers 19102
+eco-a..d,2026-12-23,e3743d6,ECO repair (failed),,,,,,,EST-0104 and RSZ-0074 in the repair; final database is the routed one
+route-d,2026-12-23,eb6b19a,detailed route (no database),,,,,9475,,script edited during the run; stage failed after routing and wrote nothing
