@@ -103,7 +103,9 @@ the four-state reset simulation, the receiver boundary report, clock latency
 and skew, host port skew, the receiver keep-out, AVDD and AVSS connectivity
 from an extraction of the GDS, electromigration from sign-off's IR currents,
 and utilization. `make handoff` writes the hand-off views (GDS, LEF, Liberty
-for slow and fast, netlist, SPEF, SDC) into `build/handoff`.
+for slow and fast, netlist, SPEF, SDC) into `build/handoff`. It has not yet
+been run to its end, because the GDS stage stops on its seal ring check for
+the routed database (`runs/signoff-1.rst`).
 
 Other targets: `make bench`, `make check-floorplan`, `make picture`,
 `make cases` and `make r90-drc` (kit DRC on one SRAM at R0 and R90). `NUM_HYP=3` selects
