@@ -52,12 +52,15 @@ $(FLOW_RESULTS)/%.inputs: FORCE
 	@{ echo "NUM_HYP=$(NUM_HYP)"; sha256sum $(INPUTS_$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-INPUTS_synth = flow/config.mk design.json $(DESIGN_FILES) constraints/func.sdc
+# Synthesis takes its clock from ABC_CLOCK_PERIOD_IN_PS, not from the
+# constraints, so a change of the constraints does not resynthesize.
+INPUTS_synth = flow/config.mk design.json $(DESIGN_FILES)
 INPUTS_scan = flow/2_scan_replace.tcl flow/load.tcl flow/run_stage.sh
 INPUTS_floorplan = flow/3_floorplan.tcl flow/pads.tcl flow/pad_order.tcl views/slink_rx.lef
 INPUTS_pdn = flow/4_pdn.tcl
-INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl constraints/func.sdc
-INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl constraints/func.sdc
+INPUTS_place = flow/5_place.tcl flow/scan_stitch.tcl flow/host_port.tcl constraints/func.sdc
+INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl flow/6_cts_test.tcl flow/host_port.tcl \
+  constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 INPUTS_route = flow/7_route.tcl
 INPUTS_final = flow/8_eco.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
@@ -68,7 +71,7 @@ $(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.inputs
 	rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	$(MAKE) -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(ORFS_NETLIST)
-	cp $(ORFS_NETLIST) $@
+	cmp -s $(ORFS_NETLIST) $@ || cp $(ORFS_NETLIST) $@
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/fogbank/$(FLOW_VARIANT)/synth_stat.txt $(FLOW_RESULTS)/1_synth_stat.txt
 
 scan: $(FLOW_RESULTS)/2_scan.odb
@@ -94,6 +97,8 @@ cts: $(FLOW_RESULTS)/6_cts.odb
 $(FLOW_RESULTS)/6_cts.odb: $(PLACED) $(FLOW_RESULTS)/cts.inputs
 	$(FLOW_STAGE) 6_cts
 	$(FLOW_STAGE) 6_cts_timing
+	TEST_MODE=shift $(FLOW_STAGE) 6_cts_test SDC_FILE=$(CURDIR)/constraints/shift.sdc
+	TEST_MODE=capture $(FLOW_STAGE) 6_cts_test SDC_FILE=$(CURDIR)/constraints/capture.sdc
 
 route: $(FLOW_RESULTS)/7_route.odb
 $(FLOW_RESULTS)/7_route.odb: $(FLOW_RESULTS)/6_cts.odb $(FLOW_RESULTS)/route.inputs

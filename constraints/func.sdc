@@ -173,3 +173,24 @@ set host_reset [get_pins u_core.u_clock_reset.u_host_reset.second_stage*/CLK]
 set fifo_reset_sync [get_pins u_core.u_clock_reset.u_fifo_reset.*_stage*/RESET_B]
 set_max_delay 9.765625 -ignore_clock_latency -from $host_reset -to $fifo_reset_sync
 set_false_path -hold -from $host_reset -to $fifo_reset_sync
+
+# scan chain boundaries
+# The last chain runs from the clk_core flops into the host_clk flops and on into the spi flops.
+# scan_en holds every scan multiplexer on its functional input in this mode, so these paths carry
+# no data, and they are bounded to one core period like the other crossings.
+set host_scan_data {}
+foreach pin [get_pins -of_objects [all_registers -clock host_clk]] {
+  if {[get_property $pin lib_pin_name] eq "SCD"} {
+    lappend host_scan_data $pin
+  }
+}
+set spi_scan_data {}
+foreach pin [get_pins -of_objects [all_registers -clock {spi_sclk spi_csn}]] {
+  if {[get_property $pin lib_pin_name] eq "SCD"} {
+    lappend spi_scan_data $pin
+  }
+}
+set_max_delay 9.765625 -ignore_clock_latency -from [get_clocks clk_core] -to $host_scan_data
+set_false_path -hold -from [get_clocks clk_core] -to $host_scan_data
+set_max_delay 9.765625 -ignore_clock_latency -from [get_clocks host_clk] -to $spi_scan_data
+set_false_path -hold -from [get_clocks host_clk] -to $spi_scan_data

@@ -986,21 +986,50 @@ captures in fb_ingest fail hold by up to 0.8 ns with derates at these targets.
 They have more than 6 ns of setup slack, so hold is met with delay cells at
 fb_ingest's inputs or by clocking those flops early within the window.
 
-The far east sinks are 2.5 mm from the pad. The ``clk_core`` tree is a
-trunk of ``sg13g2_buf_16`` cells placed by the clock tree script, 500 um apart,
-from the pad north and then east to the centre of gravity of the tree's sinks
-(about x = 1,714 um, y = 942 um), followed by a balanced tree that the tree
-builder makes from there with leaf clusters of at most eight sinks (the
-kit's fanout limit) and a buffer every 250 um.
+The far sinks are 2.5 mm from the pad, in the SRAM channels and the east
+strip, so ``clk_core`` is distributed in three levels, all placed by the clock
+tree script (flow/6_cts.tcl):
 
-Every clock gate stands in a grid 15 um apart at the end of the trunk, on a
-net of its own (``clk_core_gates``) that leaves the trunk ahead of its last
-buffer, and drives a ``sg13g2_buf_16`` beside it, so that its branch starts
-where the ungated tree starts. Branches whose registers' mean latency lies
-early get delay cells ahead of that buffer, round by round, up to the latency
-that nine tenths of the registers reach. The receiver's clock pin has a branch
-of its own from the first trunk buffer. Scan chains are stitched branch by
-branch, because every shift path between two branches needs hold delay.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - Structure
+   * - Trunk
+     - ``sg13g2_buf_16`` cells from the pad north and across to a hub, one
+       every 400 um at most. The hub is the free point that keeps the longest
+       way from the pad through the hub to a tap shortest.
+   * - Branches
+     - One buffered branch from the hub to each tap, across at the hub's
+       height and then along the tap's column, so that its vertical part
+       stays in a channel. At most six branches hang on each splitter buffer
+       at the hub, because of the kit's fanout limit of 8.
+   * - Taps
+     - Sixteen local groups of the flops and SRAM clock pins, found by
+       k-means on their locations. A tap buffer stands at the sink nearest
+       the group's centre. It drives the clock gates of the group and one
+       buffer for the group's ungated sinks. The tree builder makes the local
+       trees below them, with leaf clusters of at most eight sinks.
+
+A clock gate whose registers fall under several taps is cloned at each of
+them, with the same ``GATE`` and ``SCE`` inputs, and the original serves the
+tap with most of its registers. Each gate drives a ``sg13g2_buf_16`` (or
+``sg13g2_buf_8`` for 16 registers or fewer) beside it. A gated and an ungated
+leaf group therefore both see two buffer stages from the tap, and no group's
+tree spans more than its tap.
+
+The latency is balanced in two steps at the slow corner with the estimated
+wires. Delay cells ahead of each tap buffer first bring every tap to the
+latest tap's mean. Delay cells ahead of each leaf buffer then bring every
+group to the same target, which is at least 3.0 ns from the pad. The
+receiver's clock pin has a branch of its own from the first trunk buffer, with
+its delay cells beside its branch buffer, tuned so that the pin sees the clock
+1.8 ns before the core registers' mean, within its 1.7 ns limit. The test
+inputs of the clock multiplexers hang on the nearest tap, so that in test mode
+the host and SPI domains are clocked close to the core registers. Scan chains
+are stitched branch by branch, because every shift path between two branches
+needs hold delay.
 
 ``host_clk`` is balanced over the east DDR cells and ``host_fclk``. The DDR
 cells abut their pads, and the ``host_clk`` leaves to them match within 50 ps.
@@ -1025,10 +1054,9 @@ Floorplan
 ---------
 
 The floorplan below is drawn for NUM_HYP = 2, the size that the chip ships
-with. The plan's figures rested on an estimate of 0.8 mm2 of cells after scan,
-clock tree and repair. The floorplan script (flow/3_floorplan.tcl) recomputes
-the outline from the measured cell area after scan replacement at every run,
-and the outline is fixed from it at RTL freeze.
+with. The floorplan script (flow/3_floorplan.tcl) sizes the outline from the
+measured cell area after scan replacement. The outline was fixed from it at
+RTL freeze and is now frozen at a 2,551 x 2,909 um die.
 
 Pad ring
 ~~~~~~~~
@@ -1071,9 +1099,21 @@ their pads.
 Sizes
 ~~~~~
 
+Utilization is the area of the standard cells over the free core, which is
+the core less the SRAMs, their halos and the receiver with its 30 um keep-out.
+The halos are the 10 um hard placement blockages on the SRAM pin edges. The
+other hard blockages (the gaps between the banks, between the columns and
+under the array) hold no cells but count as free core. Every cell in the rows
+counts, including tie, delay and clock cells, except the fill and decap cells
+(LEF class CORE SPACER). The target of 52 +- 3% applies to the routed design,
+after the clock tree and repair. At placement the floorplan check accepts 44%
+to 55%, because the tree, hold repair and post-route repair are still to come.
+
+The sizes below are those that the floorplan script uses and prints.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 36
+   :widths: 36 28 36
 
    * - Item
      - Size
@@ -1086,73 +1126,95 @@ Sizes
      -
    * - Receiver ``slink_rx``
      - 1,040 x 720 um
-     - black box, south-west corner
+     - black box at R0, 30 um from the core's south and west edges
    * - Receiver with keep-out
-     - 1,070 x 750 um, 0.80 mm2
-     - 30 um on its north and east edges
-   * - SRAM at R90
+     - 1,100 x 780 um, 0.858 mm2
+     - 30 um on all four sides, inside the core
+   * - SRAM at R90 or R270
      - 385.37 x 685.49 um
-     - LEF size 685.49 x 385.37, rotated
-   * - SRAM with halos
-     - 420.37 x 725.49 um
-     - 5 um on the pin edge, 30 um on the opposite edge, 20 um top and
-       bottom
+     - LEF size 685.49 x 385.37, turned
+   * - SRAM halo
+     - 10 x 685.49 um
+     - pin edge only
+   * - Channel
+     - 100 um
+     - placement rows between the halos of a pair
    * - SRAM pair (one bank of one hypothesis)
-     - 890.74 x 725.49 um
-     - two macros with pin edges facing a 100 um channel
-   * - SRAM block, four pairs two by two
-     - 1,781.5 x 1,451.0 um
-     -
-   * - Blocked area
-     - 3.24 mm2
-     - eight SRAMs with halos 2.44 mm2, receiver with keep-out 0.80 mm2
-   * - Free area needed
-     - 1.54 mm2
-     - 0.8 mm2 / 0.52
-   * - Core side from utilization
-     - 2,187 um
-     - sqrt(1.54 + 3.24) mm
+     - 890.74 x 685.49 um
+     - two SRAMs, two halos and the channel
+   * - Gap between the banks of a column
+     - 30 um
+     - blocked beside the SRAMs, open in the channel
+   * - Gap between the columns
+     - 20 um
+     - blocked
+   * - SRAM array
+     - 1,801.48 x 1,400.98 um
+     - two columns of two pairs, one column per hypothesis
+   * - Gap under the array
+     - 50 um
+     - blocked, carries the routes of the western column east
    * - Core height floor
-     - 2,201 um
-     - receiver with keep-out (750 um) under the SRAM block (1,451 um)
-   * - First floorplan core
-     - 2,275 x 2,275 um
-     - die 2,950 um minus 2 x 320 um and 2 x 17.5 um
+     - 2,230.98 um
+     - receiver with keep-out, gap and array
+   * - Blocked area
+     - 3.026 mm2
+     - eight SRAMs 2.113 mm2, halos 0.055 mm2, receiver with keep-out
+       0.858 mm2
+   * - Core
+     - 1,875.36 x 2,233.98 um, 4.190 mm2
+     - 591 rows of 3.78 um, width from the area
+   * - Free core
+     - 1.163 mm2
+     - core less the blocked area
+   * - Die
+     - 2,551 x 2,909 um
+     - core plus 2 x 337.5 um, rounded up to 1 um
 
-Utilization is the cell area over the core left after the SRAMs, their halos
-and the receiver with its keep-out, and its target is 52%. The rows between
-the pin-edge halos, 100 um of each channel, count as free area. The first floorplan uses a 2.95 mm
-die, which holds the SRAM block above the receiver with 74 um to spare under
-the north pads and leaves a 493.5 um strip along the east edge. At the
-estimated cell area it reaches only 41% (52% would need 1.0 mm2 of cells).
+The core height is set by the stack at the west edge. The receiver with its
+keep-out, the gap and the array need 2,230.98 um, which is rounded up to 591
+rows. The width then follows from the area. The script makes this sum from
+the cell area after scan replacement (515,369 um2) at 52%, and it counts the
+whole array block less its channels (2.340 mm2) as blocked, so it gives the
+1,875.36 um of the frozen core and prints 52.0%. By the definition above the
+same core has 1.163 mm2 free, which holds 0.605 mm2 of cells at 52%.
 
-The script makes the same sum with the measured area. It cannot go below the
-height floor, and where the floor binds the core is made narrower. With the
-first synthesized netlist (25,338 logic cells, 515,578 um2 of cells after
-scan replacement and tie splitting) it gives:
+The measured figures are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 20 20 20
 
-   * - Item
-     - Measured floorplan (NUM_HYP = 2)
-   * - Core
-     - 1,875.36 x 2,233.98 um
-   * - Free core
-     - 0.992 mm2, used at 52.0% by the cells after scan
-   * - Die
-     - 2,551 x 2,909 um (aspect 1.14)
-   * - SRAM array
-     - 1,801.48 x 1,400.98 um
+   * - Database
+     - Cells
+     - Cell area
+     - Utilization
+   * - after scan replacement
+     - 31,269
+     - 0.515 mm2
+     - 44.3%
+   * - placed (``5_place.odb``)
+     - 34,108
+     - 0.539 mm2
+     - 46.3%
+   * - routed (``final.odb``)
+     - 39,327
+     - 0.668 mm2
+     - 57.5%
 
-NUM_HYP = 3 adds two pairs. The pairs can then stand only two wide and three
-high above the receiver, which gives a 2,582 x 3,575 um die (aspect 1.38) at
-52%, and a near-square arrangement three pairs wide would leave the free core
-at about 35%. This is why the chip ships with NUM_HYP = 2 although its cell
-count (25,338) lies further below the planned 32,000 than NUM_HYP = 3
-(34,997) lies above it. These figures are estimates from placement, before
-the clock tree and routing.
+The tree and repair added 0.130 mm2 of cells, 11.2 points, and the routed
+design lies 2.5 points above the band. At its cell area, 52%
+needs a core 1,930.08 um wide and 55% a core 1,898.88 um wide, at the same
+height, so the frozen core is about 24 um too narrow for the band. Note that
+the blocked gaps (0.166 mm2) count as free core, so the rows outside every
+hard blockage (0.998 mm2) are filled to 67.0% in the routed design.
+
+NUM_HYP = 3 adds a third column of two pairs. The array is then 2,712.22 um
+wide and the core at least 2,772 x 2,234 um, with about 2.08 mm2 of free core.
+The NUM_HYP = 3 cells (about 0.69 mm2 at placement) would use it at about
+33%, far below the target. This is why the chip ships with NUM_HYP = 2
+although its cell count (25,338) lies further below the planned 32,000 than
+NUM_HYP = 3 (34,997) lies above it.
 
 Placement
 ~~~~~~~~~
@@ -1173,10 +1235,55 @@ and the east strip have vertical tracks, and global routing overflowed there. Wi
 this die size. The kit's DRC is run on a small layout holding one rotated
 macro before the floorplan depends on it.
 
-fb_ingest, fb_predict, fb_assoc and the Kalman pipes fill the band east of the
-receiver and the channels. fb_format, fb_out_fifo and fb_host_port take the
-strip along the east edge, and fb_spi_slave and fb_regs sit under the north
-pads.
+The logic fills the free core that the array and the receiver leave: the
+band east of the receiver keep-out (775 x 780 um), the two channels (100 x
+1,400 um each) and a strip of 73.5 um between the array and the core's east
+edge. The array reaches within 2.5 um of the core's top edge, so no unit sits
+under the north pads. In the placed database the units stand as follows
+(die coordinates of the central 90% of each unit's cells, in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - x, y
+     - Place
+   * - fb_ingest
+     - 1,440-1,716, 410-1,370
+     - band, against the receiver's east edge and its pins, a fifth in the
+       foot of the channel of hypothesis 1
+   * - fb_predict, fb_assoc
+     - 1,446-1,935, 391-2,527
+     - band (76% and 84%), the rest in the channel of hypothesis 1
+   * - fb_kalman 0
+     - 744-1,705, 826-2,459
+     - both channels and the band
+   * - fb_kalman 1
+     - 1,706-2,203, 852-2,387
+     - band, east strip and the channel of hypothesis 1
+   * - fb_state_store, hypothesis 0
+     - 759-832, 1,181-2,380
+     - channel of hypothesis 0, beside its banks
+   * - fb_state_store, hypothesis 1
+     - 1,715-1,920, 1,079-2,361
+     - channel of hypothesis 1 (81%), the rest below it in the band
+   * - fb_format, fb_clock_reset
+     - 1,649-1,937, 554-1,302
+     - band, fb_format partly in the foot of the channel of hypothesis 1
+   * - fb_regs, fb_spi_slave
+     - 1,665-1,856, 822-1,041
+     - middle of the band
+   * - fb_out_fifo
+     - 1,695-2,170, 361-743
+     - south-east corner of the band
+   * - fb_host_port
+     - 2,003-2,178, 652-2,122
+     - along the east edge, beside the host pads
+
+The receiver keep-out spans 338-1,438 by 340-1,120 um and the array
+338-2,140 by 1,172-2,572 um. The channels lie at x = 733-833 um and
+1,644-1,744 um.
 
 The SRAMs block Metal1 to Metal4, so signals cross a macro only on Metal5
 (horizontal), which also carries the SRAM power straps. Signals use Metal1 to

@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # hand-instantiated buffers
 # The scan-out placeholders must survive the placer's timing repair, which
 # removes the buffers that it does not need.
+set core [$block getCoreArea]
 set hand_buffers {}
 foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
   if {![regexp {^_[0-9]+_$} [get_full_name $cell]]} {
@@ -18,8 +19,31 @@ foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_*"] {
 }
 set_dont_touch $hand_buffers
 
+# host port
+# The DDR cells stand beside their pads before anything else is placed.
+source flow/host_port.tcl
+host_port_place
+
+# east strip
+# The strip east of the SRAM array holds the host port cells. Other cells
+# placed there talk to the channels across the SRAMs on Metal5, which
+# overflowed global routing over the eastern SRAMs, so the strip above the
+# array's lower edge is closed to the global placer. The blockage is removed
+# again before legalization.
+set array_x_max [$core xMin]
+set array_y_min [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && [$inst getName] ne "u_rx"} {
+    set box [$inst getBBox]
+    set array_x_max [expr {max($array_x_max, [$box xMax])}]
+    set array_y_min [expr {min($array_y_min, [$box yMin])}]
+  }
+}
+set east_strip [odb::dbBlockage_create $block $array_x_max $array_y_min [$core xMax] [$core yMax]]
+
 # global placement
 global_placement -density 0.60 -timing_driven
+odb::dbBlockage_destroy $east_strip
 
 # scan chains
 # Once stitched, the placeholders are driven by the last flop of their chain

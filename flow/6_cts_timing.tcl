@@ -12,7 +12,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock arrival at a pin, slow corner, rising edge, mean of early and late
+# clock arrival at a pin in ns, slow corner, rising edge, mean of early and late
 proc arrival {pin} {
   sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
@@ -20,12 +20,13 @@ proc arrival {pin} {
   return [expr {[dict get $times clk_core slow] * 1e9}]
 }
 
-# puts a cell of the given master in front of one input pin
-proc insert_before {iterm master_name name} {
+# puts a cell of the given master in front of one input pin, placed at the
+# given instance
+proc insert_before {iterm master_name name place} {
   set master [[ord::get_db] findMaster $master_name]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $::block $master $name]
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$place getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $::block "${name}_net"]
@@ -39,128 +40,175 @@ proc insert_before {iterm master_name name} {
   return $inst
 }
 
-# latency balance
-# A gated branch starts at its gate, next to the trunk end, and its own
-# tree then runs to registers that may lie a millimetre away, so the branches
-# come out apart by up to 2.5 ns. Each branch whose registers' mean latency
-# lies early is lengthened by delay cells ahead of the buffer after its gate,
-# round by round, up to the latency that nine tenths of all registers reach. The ungated
-# registers are lengthened ahead of the last trunk buffer.
-set last_trunk [lindex [lsort -dictionary [lmap inst [$block getInsts] {
-  expr {[string match "clk_core_trunk_buffer_*" [$inst getName]] ? [$inst getName] : [continue]}
-}]] end]
-
-proc group_of {iterm} {
+# driver of the net on an input pin
+proc driver_of {iterm} {
   set net [$iterm getNet]
-  for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} {
-        set driver $candidate
-      }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate getIoType] eq "OUTPUT"} {
+      return [$candidate getInst]
     }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    if {[string match "*_buffer" $name] && [string match "*u_cell_buffer" $name]} {
-      return [$inst findITerm A]
-    }
-    if {$name eq $::last_trunk} {
-      return [$inst findITerm A]
-    }
-    if {[string match "clk_core_trunk_buffer_*" $name]} {
-      return ""
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
   }
   return ""
 }
 
-# one round: a delay cell ahead of every branch still more than 0.15 ns early
-proc balance_round {target_value} {
+# The leaves of clk_core fall into groups, each driven by one leaf buffer:
+# the buffer after a clock gate, or a tap's buffer for its ungated sinks.
+# Each group belongs to one tap.
+proc roots_of {iterm} {
+  set group ""
+  for {set step 0} {$step < 40} {incr step} {
+    set inst [driver_of $iterm]
+    if {$inst eq ""} {
+      return ""
+    }
+    set name [$inst getName]
+    if {[regexp {^clk_core_tap_buffer_\d+$} $name]} {
+      return [list $group [$inst findITerm A]]
+    }
+    if {[regexp {^clk_core_(trunk|split|branch)} $name]} {
+      return ""
+    }
+    if {$group eq "" && ([string match "clk_core_tap_*_ungated_buffer" $name] ||
+        [string match "*u_cell*_buffer" $name])} {
+      set group [$inst findITerm A]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# latencies from the pad pin at slow, by group and by tap
+proc measure {} {
   set origin [arrival u_pad_clk_core/pad]
   set groups [dict create]
+  set taps [dict create]
   set all {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
     if {![dict exists $corners slow]} {
       continue
     }
     set value [expr {[dict get $corners slow] * 1e9 - $origin}]
-    lappend all $value
     set name [get_full_name $pin]
     set slash [string last / $name]
     set inst [$::block findInst [string map {"[" "\\[" "]" "\\]"} [string range $name 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} {
+    if {$inst eq "NULL" || [$inst getName] eq "u_rx"} {
       continue
     }
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$inst getName] eq "u_rx"} {
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
       continue
     }
-    set root [group_of $iterm]
-    if {$root ne ""} {
-      dict lappend groups $root $value
+    lassign [roots_of $iterm] group tap
+    if {$group eq "" || $tap eq ""} {
+      continue
     }
+    lappend all $value
+    dict lappend groups $group $value
+    dict lappend taps $tap $value
   }
-  set all [lsort -real $all]
-  set target $target_value
-  if {$target eq ""} {
-    set target [lindex $all [expr {int(0.9 * [llength $all])}]]
-  }
-  set added 0
-  dict for {root values} $groups {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$mean < $target - 0.15} {
-      set master [expr {$mean < $target - 0.8 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-      insert_before $root $master "clk_core_balance_$::balance_index"
-      incr ::balance_index
-      incr added
-    }
-  }
-  puts [format "latency balance: %d groups, registers %.2f to %.2f ns from the pad, target %.2f, %d delay cells added" \
-    [dict size $groups] [lindex $all 0] [lindex $all end] $target $added]
-  return [list $target $added]
+  return [list [lsort -real $all] $groups $taps]
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# delay ahead of one root, the largest cell that fits into the deficit
+proc pad_root {root deficit {place ""}} {
+  if {$deficit > 0.9} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$deficit > 0.45} {
+    set master sg13g2_dlygate4sd1_1
+  } elseif {$deficit > 0.12} {
+    set master sg13g2_buf_2
+  } else {
+    return 0
+  }
+  if {$place eq ""} {
+    set place [$root getInst]
+  }
+  insert_before $root $master "clk_core_balance_$::balance_index" $place
+  incr ::balance_index
+  return 1
+}
+
+# latency balance
+# The branches from the hub differ in length by up to 2 mm, so the taps are
+# first brought to the latest tap's mean by delay cells ahead of each tap
+# buffer. Then every group within a tap, gated or not, is brought to the
+# same target ahead of its leaf buffer. The target is at least 3.0 ns from
+# the pad, the middle of the window of 3.0 +- 0.4 ns that the plan sets.
 set balance_index 0
-set target ""
-for {set round 0} {$round < 14} {incr round} {
-  lassign [balance_round $target] target added
+set floor 3.0
+for {set round 0} {$round < 12} {incr round} {
+  lassign [measure] all groups taps
+  set target $floor
+  dict for {tap values} $taps {
+    set target [expr {max($target, [mean $values])}]
+  }
+  set added 0
+  dict for {tap values} $taps {
+    incr added [pad_root $tap [expr {$target - [mean $values]}]]
+  }
+  puts [format "tap balance %d: %d taps, registers %.2f to %.2f ns from the pad, target %.2f, %d cells" \
+    $round [dict size $taps] [lindex $all 0] [lindex $all end] $target $added]
   estimate_parasitics -placement
   if {$added == 0} {
     break
   }
 }
+for {set round 0} {$round < 12} {incr round} {
+  lassign [measure] all groups taps
+  set added 0
+  dict for {group values} $groups {
+    incr added [pad_root $group [expr {$target - [mean $values]}]]
+  }
+  puts [format "group balance %d: %d groups, registers %.2f to %.2f ns from the pad, target %.2f, %d cells" \
+    $round [dict size $groups] [lindex $all 0] [lindex $all end] $target $added]
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
+lassign [measure] all groups taps
+set core_mean [mean $all]
 
 # receiver branch
-# The receiver's registers count 1.8 ns after its clock pin and belong in
-# the middle of the core registers' window, so the branch is lengthened by
-# small buffers until the pin sees the clock 1.8 ns before the registers'
-# mean arrival, within the pin's 1.7 ns limit from the pad.
-set mean [expr {[mean_clock_arrival clk_core slow] * 1e9}]
-set pad_arrival [arrival u_pad_clk_core/pad]
-set rx_target [expr {min($mean - 1.8, $pad_arrival + 1.6)}]
+# The receiver's registers count 1.8 ns after its clock pin and belong at
+# the core registers' mean, so the branch is lengthened until the pin sees
+# the clock 1.8 ns before that mean, within the pin's 1.7 ns limit. The
+# cells stand at the branch buffer beside the receiver.
+set origin [arrival u_pad_clk_core/pad]
+set rx_target [expr {min($core_mean - 1.8, 1.6)}]
 set rx_pin [[$block findInst u_rx] findITerm rx_clk]
+set rx_buffer [$block findInst clk_core_rx_buffer]
 set added 0
-while {[arrival u_rx/rx_clk] < $rx_target - 0.05 && $added < 20} {
-  insert_before $rx_pin sg13g2_buf_2 "clk_core_rx_delay_$added"
+while {$added < 30} {
+  set deficit [expr {$rx_target - ([arrival u_rx/rx_clk] - $origin)}]
+  if {![pad_root $rx_pin $deficit $rx_buffer]} {
+    break
+  }
   incr added
   estimate_parasitics -placement
 }
-puts [format "receiver branch: %d buffers, rx_clk %.2f ns, registers' mean %.2f ns, pad %.2f ns (at slow, from the clock source)" \
-  $added [arrival u_rx/rx_clk] $mean $pad_arrival]
+puts [format "clk_core at slow from the pad: registers %.2f to %.2f ns, mean %.2f; rx_clk %.2f ns after %d cells" \
+  [lindex $all 0] [lindex $all end] $core_mean [expr {[arrival u_rx/rx_clk] - $origin}] $added]
+
 detailed_placement -max_displacement {1000 500}
 estimate_parasitics -placement
 
-# The trunk, the balance cells and the receiver branch are part of the tree
-# as designed, so timing repair must leave them alone.
-set_dont_touch [get_cells {clk_core_trunk_buffer_* clk_core_balance_* clk_core_rx_* clk_core_gate_driver}]
+# The trunk, branches, taps, balance cells and the receiver branch are the
+# tree as designed, so timing repair must leave them alone.
+set_dont_touch [get_cells {clk_core_trunk_* clk_core_split_* clk_core_branch_* clk_core_tap_* clk_core_balance_* clk_core_rx_*}]
 
 # timing repair
 # scan_en is released for hold repair, so that the shift paths between
@@ -176,12 +224,13 @@ set placement_error [catch {check_placement -verbose} message]
 utl::teeStringEnd
 global_connect
 
-write_db $results/6_cts.odb
+write_db $results/6_cts_func.odb
 
 # reports
 estimate_parasitics -placement
-puts [format "clk_core at slow: registers' mean %.2f ns, rx_clk %.2f ns, pad %.2f ns" \
-  [expr {[mean_clock_arrival clk_core slow] * 1e9}] [arrival u_rx/rx_clk] [arrival u_pad_clk_core/pad]]
+lassign [measure] all groups taps
+puts [format "clk_core at slow from the pad: registers %.2f to %.2f ns, mean %.2f; rx_clk %.2f ns" \
+  [lindex $all 0] [lindex $all end] [mean $all] [expr {[arrival u_rx/rx_clk] - [arrival u_pad_clk_core/pad]}]]
 report_checks -scenes slow -path_delay max -group_path_count 1 -format slack_only
 report_checks -scenes fast -path_delay min -group_path_count 1 -format slack_only
 report_tns

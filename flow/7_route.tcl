@@ -8,6 +8,35 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 
+set start [clock seconds]
+proc step_done {name} {
+  puts [format "step %s: %.1f min" $name [expr {([clock seconds] - $::start) / 60.0}]]
+  set ::start [clock seconds]
+}
+
+proc buffer_counts {} {
+  set buffers 0
+  set delays 0
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      incr buffers
+    } elseif {[string match sg13g2_dlygate* $master]} {
+      incr delays
+    }
+  }
+  return "$buffers buffers, $delays delay cells"
+}
+
+proc report_slack {label} {
+  puts "slack $label"
+  report_checks -scenes slow -path_delay max -group_path_count 1 -format slack_only
+  report_checks -scenes fast -path_delay max -group_path_count 1 -format slack_only
+  report_checks -scenes slow -path_delay min -group_path_count 1 -format slack_only
+  report_checks -scenes fast -path_delay min -group_path_count 1 -format slack_only
+  report_tns
+}
+
 # pad ring
 # No signal wire may cross the I/O cells, whose supply rails are pins that
 # the router would short. The ring is blocked on the signal layers up to 2 um
@@ -25,6 +54,47 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# macro input diodes
+# The SRAM and receiver views give antenna areas only at their pins, so a
+# long net into a macro can break the rule inside it while check_antennas
+# passes. Each signal input of a macro gets a diode beside it. Tie and clock
+# nets are short or already buffered, and the receiver's link inputs come
+# from pads, so those get none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set skip [expr {[llength [$net getBTerms]] > 0}]
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$master isPad] || ([$other isOutputSignal] && [string match sg13g2_tie* [$master getName]])} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "macro input diodes: $diodes"
+detailed_placement -max_displacement {1000 500}
+check_placement
+global_connect
+step_done "macro diodes"
+
 # global routing
 # Metal2 and Metal3 keep some room for pin access in the rows. The channels
 # between the SRAMs have no other vertical tracks, so the margins stay small.
@@ -32,15 +102,125 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 10 -allow_congestion \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/7_route_congestion.rpt
 write_db $results/7_groute.odb
+step_done "global routing"
+
+# repair with global-route parasitics
+# Nets that global routing made long are only seen once the parasitics come
+# from the routes, so slew, capacitance and timing are repaired here again.
+# The resizer routes and legalises its own changes as it goes. Inside a user
+# incremental window repair_design ran for over ten minutes without finishing
+# its first pass, so only the final legalisation is wrapped in one.
+estimate_parasitics -global_routing
+report_slack "after global routing"
+puts "before repair: [buffer_counts]"
+
+# A wire buffer that lands over an SRAM stack, more than 240 um from any row,
+# can stop the resizer's own legalisation (DPL-0036). It is then placed with
+# a wider search and the repair starts again.
+proc repair {args} {
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    if {![catch {{*}$args} message]} {
+      return
+    }
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    detailed_placement -max_displacement {2000 1000}
+  }
+  error "$args stopped by DPL-0036 ten times"
+}
+
+repair repair_design
+step_done "repair_design"
+
+repair repair_timing -setup -setup_margin 0.0
+step_done "setup repair"
+
+# rebuffer chains
+# repair_timing can string long chains of rebuffer cells on a side path and
+# then fail on it. Chains of five or more are taken out. remove_buffers with
+# an empty list would strip every buffer, the clock tree too.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set head 1
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set head 0
+      }
+    }
+  }
+  if {!$head} {
+    continue
+  }
+  set chain [list [$inst getName]]
+  set current $inst
+  while 1 {
+    set loads {}
+    foreach output [$current getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set current [lindex $loads 0]
+    lappend chain [$current getName]
+  }
+  if {[llength $chain] >= 5} {
+    lappend chained {*}$chain
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
+# scan_en is released for hold repair, so that shift paths are mended too
+unset_case_analysis [get_ports scan_en]
+repair repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+step_done "hold repair"
+
+global_route -start_incremental
+detailed_placement -max_displacement {1000 500}
+check_placement
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $reports/7_route_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_slack "after repair"
+puts "after repair: [buffer_counts]"
+write_db $results/7_groute.odb
+step_done "incremental routing"
+
+# antenna repair
+# An earlier repair here spent over ten minutes on one thread rerouting its
+# diodes through the SRAM channels. With the congestion allowance and three
+# iterations it takes about a minute. The ratio margin covers the growth of
+# the nets between global and detailed routing.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
+check_placement
+global_connect
+write_db $results/7_groute.odb
+step_done "antenna repair"
 
 # fill cells
-# Decap cells are left out because they break rule M1.b. Antenna repair
-# before detailed routing is left out of this pass: after inserting its
-# diodes it spent over ten minutes on one thread rerouting them through the
-# congested channels, so antennas are judged on the routed wires instead.
+# Decap cells are left out because they break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
@@ -50,5 +230,24 @@ set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERA
 detailed_route -output_drc $reports/7_route_drc.rpt \
   -droute_end_iter $iterations -verbose 1
 write_db $results/7_route.odb
+step_done "detailed routing"
 
-check_antennas -report_file $reports/7_route_antennas.rpt
+# second antenna round
+# Nets that still break the rule on the routed wires get diodes, and the
+# router runs once more. The fill cells make way for the diodes first.
+set antenna_nets [check_antennas -report_file $reports/7_route_antennas_first.rpt]
+puts "antenna nets after detailed routing: $antenna_nets"
+if {$antenna_nets > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  global_connect
+  detailed_route -output_drc $reports/7_route_drc.rpt \
+    -droute_end_iter $iterations -verbose 1
+  write_db $results/7_route.odb
+  step_done "second antenna round"
+}
+
+set antenna_nets [check_antennas -report_file $reports/7_route_antennas.rpt]
+puts "antenna nets after the last round: $antenna_nets"

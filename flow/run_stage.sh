@@ -23,7 +23,12 @@ done < <(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
 
 mkdir -p "$FLOW_BUILD/logs" "$FLOW_BUILD/reports" "$FLOW_BUILD/results"
 cd "$root"
+
+# OpenROAD reads its script as it runs, so it runs a copy that later edits
+# of the checkout cannot change.
+copy="$FLOW_BUILD/logs/$stage.tcl"
+cp "$script" "$copy"
 set +e
-openroad -threads "$threads" -exit -no_init -no_splash "$script" 2>&1 | tee "$FLOW_BUILD/logs/$stage.log"
+openroad -threads "$threads" -exit -no_init -no_splash "$copy" 2>&1 | tee "$FLOW_BUILD/logs/$stage.log"
 status=${PIPESTATUS[0]}
 exit "$status"

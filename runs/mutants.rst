@@ -1,8 +1,10 @@
 Mutants and coverage of the chip testbench
 ==========================================
 
-``signoff run signoff/fogbank.toml --only lock,design,bench,coverage,mutants``
-on the RTL and bench of this commit. CI runs the default draw.
+The default draw comes from
+``signoff run signoff/fogbank.toml --only lock,design,bench,coverage,mutants -j 4``
+and the others from ``--only lock,design,bench,mutants --seed N -j 4``, all on
+the RTL and bench of this commit. CI runs the default draw.
 
 .. list-table::
    :header-rows: 1
@@ -16,56 +18,155 @@ on the RTL and bench of this commit. CI runs the default draw.
      - 19 of 20
      - 96
    * - ``--seed 1``
-     - 27 of 30
-     - 20 of 20
-     - 4, 20, 24
-   * - ``--seed 2``
-     - 24 of 30 (fails the bar)
+     - 28 of 30
      - 19 of 20
-     - 4, 7, 9, 18, 25, 30, 108
+     - 20, 24, 92
+   * - ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 6, 7, 9, 28, 108
    * - ``--seed 3``
      - 29 of 30
      - 20 of 20
-     - 4
+     - 3
 
-Before the test-mode run, the tracking cases (``tracks``, ``stress_high``,
-``stress_low``) and the FIFO and reset-timing checks were added, the default
-draw caught 27 of 30 (survivors 12, 23, 26 and 96) and ``--seed 2`` 22 of 30.
-The new tests catch 12 (test-mode clock mux), 23 (continuity of hypothesis 1
-at the limit), 26 (candidates below the prediction), and 5, 16 and 97 of
-``--seed 2``.
+Draw ``--seed 2``
+-----------------
 
-The remaining survivors were each traced to a change that specified operation
-cannot show, by reading the RTL against the specification. None was proved
-by a tool:
+With the previous bench the draw failed the main bar:
 
-* 96 (default), ``rank_valid`` as the enable of the ``prev_z`` update: the
-  registers that feed ``found`` and ``chosen_z`` are clocked only with
-  ``rank_valid``, so an extra update rewrites the stored values, and after a
-  reset the next column at edge 7 is always a profile's first column, whose
-  check is skipped.
-* ``--seed 2`` 4, the SPI handover ``idle`` stuck at 1: a command never meets
-  a busy handover at the specified frame lengths.
-* ``--seed 2`` 7, the test enable of one FIFO entry's clock gate: it matters
-  only with ``scan_en`` high.
-* ``--seed 2`` 9, bit 15 of the formatter's trailer input stuck at 1: trailer
-  words already carry 1 there.
-* ``--seed 2`` 18, bit 58 of hypothesis 1's cleared word: an inactive word is
-  read only for its hits field.
-* ``--seed 2`` 25, 30 and 108, ``ev_drop_column``, ``pred_valid`` and
-  ``rank_valid`` without reset: each takes its input from a flop held in reset,
-  and every reset spans clock edges. With ``clk_core`` stopped during
-  ``rst_n`` in test mode, 25 would show as one extra DROP_COLS count; that test
-  is not written, and it would not bring the draw to the bar.
-* ``--seed 3`` 4 and ``--seed 1`` 4, 20, 24: an input pad's test mux, a
-  one-cycle shift of the trigger inside the sweep, and the FIFO write side
-  leaving reset one cycle early while it still discards.
+.. code-block:: text
 
-So ``--seed 2`` stays below the bar. It is listed as a known weakness, not
-waived: the default draw is the one that CI and sign-off judge.
+   FAIL  mutants      1 of 2 items passed, 212 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+           note: survivor 4 (all): rtl/fb_spi_slave.sv:88: u_core.u_spi.idle stuck at 1
+           note: survivor 24 (all): rtl/fb_ingest.sv:170: u_core.u_ingest.ev_drop_column is never reset
 
-Coverage is 97.5% of lines (700 of 718) and 96.2% of branches (255 of 265).
-The branches not reached are saturations that the arithmetic cannot reach
-with gated candidates (K1 and y saturation, the position clamp of the update,
-P11 above 511, a negative P00 sum), the SPI busy handover, and P11 below zero
-in the update, which was not reached and not proved unreachable.
+Mutant 4 lets a command that completes during a busy handover overwrite the
+holding register instead of being dropped. The core side takes a command
+within four core cycles, so a host that keeps the frame lengths never meets a
+busy handover while ``clk_core`` runs. The spi run now holds ``clk_core`` low
+while a write, a second write and a read complete, and restarts it in the
+read's dummy byte. The first write must take effect, the second must be lost,
+and the read must return the previous response (the ID read just before). The
+specification gives this outcome for any busy handover, but it does not name a
+held core clock as an operating condition, and the case rests on that reading.
+
+Mutant 24 removes the reset of ``ev_drop_column``. In functional mode every
+reset is released through a synchronizer, whose two clock edges clear the flop
+from its input, which is itself held in reset. In test mode every reset comes
+from ``rst_n`` directly, and the tester moves ``rst_n`` only while ``clk_core``
+is stopped. The testmode run now pulses ``rst_n`` with ``clk_core`` stopped
+while columns are dropped and ``trigger`` is high. Nothing reaches the pins
+after the reset, so the counters, STATUS and FIFO_PEAK must read 0, and the
+next profile must carry no trigger flag. The trigger part also catches mutant
+4 of ``--seed 1`` (the trigger synchronizer's first stage without reset).
+
+Each new check failed on its mutant:
+
+.. code-block:: text
+
+   BENCH FAIL 2075673.401 ns read dropped during the handover returned 90, expected the previous response FB
+   BENCH FAIL 2078223.403 ns first write, taken once clk_core runs: register 05 read 6b, expected 4d (bits ff)
+   BENCH FAIL 104782.961 ns rst_n with clk_core stopped: DROP_COLS_LO: register 13 read 01, expected 00 (bits ff)
+   BENCH FAIL 117995.377 ns profile after rst_n with clk_core stopped word 16 expected 0e011 got 0e019
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``--seed 2``
+     - Before
+     - After
+   * - Main
+     - 24 of 30 (fails)
+     - 26 of 30
+   * - Control
+     - 19 of 20
+     - 19 of 20
+   * - Survivors
+     - 4, 6, 7, 9, 24, 28, 108
+     - 6, 7, 9, 28, 108
+   * - Simulated time of the spi and testmode runs
+     - 2 ms and 86 us
+     - 2 ms and 118 us
+
+Survivors
+---------
+
+Each remaining survivor was traced, by reading the RTL against the
+specification, to a change that no specified operation shows. None was proved
+by a tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Mutant
+     - Reason
+   * - default 96 (control)
+     - ``rank_valid`` stuck at 1 as the enable of the ``prev_z`` update. The
+       registers that feed ``found`` and ``chosen_z`` are clocked only with
+       ``rank_valid``, so an extra update rewrites the stored values. After a
+       reset the next column at edge 7 is always a profile's first column,
+       whose check is skipped.
+   * - ``--seed 2`` 6
+     - The test enable of FIFO entry 55's clock gate stuck at 0. It matters
+       only while ``scan_en`` is high, when the RTL's gated flops load their
+       data inputs and the netlist's flops shift their chains instead.
+   * - ``--seed 2`` 7
+     - Bit 58 of hypothesis 1's cleared word set. The word stays inactive
+       (hits 0), and an inactive word is read only for its hits field.
+   * - ``--seed 2`` 9
+     - Bit 15 of the formatter's word held at 1 in cycles without a point.
+       Trailer words carry 1 there already, and no other such word is written.
+       Only FIFO entries loaded while ``scan_en`` is high would show it.
+   * - ``--seed 2`` 28 and 108 (control)
+     - ``pred_valid`` and ``rank_valid`` without reset. With a running clock
+       each takes its input from a flop held in reset. In a reset with
+       ``clk_core`` stopped during a profile, the stale column would reach the
+       formatter as a point that is not a profile's first while the FIFO
+       discards up to the next start. Its write-back would fall in the sweep,
+       which owns SRAM port A for 1,024 cycles, and the continuity registers
+       that it sets are skipped at the next profile's first column.
+   * - ``--seed 1`` 20
+     - The first stage of the FIFO write side's reset synchronizer stuck at 1.
+       The write side leaves reset one cycle early, while it still discards.
+   * - ``--seed 1`` 24
+     - ``wr_en`` of the formatter without reset. It shows only when a reset
+       with ``clk_core`` stopped meets a FIFO write. Such a test trips the
+       FIFO's Gray step assertions (see below), so it was not written.
+   * - ``--seed 1`` 92 (control)
+     - ``select_valid`` of the state store without reset. It enables only the
+       clock of the read word register, and a stale load is overwritten before
+       any column uses it.
+   * - ``--seed 3`` 3
+     - The test mux of the ``host_data[0]`` DDR cell stuck at 0. In test mode
+       the pad of ``host_data[0]`` is an input, so the cell's test data never
+       reaches the pin.
+
+Earlier, before the tracking cases (``tracks``, ``stress_high``,
+``stress_low``), the FIFO and reset-timing checks and the test-mode run were
+added, the default draw caught 27 of 30 and ``--seed 2`` 22 of 30.
+
+Coverage
+--------
+
+Coverage is 97.5 % of lines (714 of 732) and 96.2 % of branches (255 of 265).
+The branches not reached are saturations that the arithmetic cannot reach with
+gated candidates (K1 and y saturation, the position clamp of the update, P11
+above 511, a negative P00 sum), P11 below zero in the update, which was not
+reached and not proved unreachable, and the zero that ``fb_spi_slave`` loads
+as a response while the handover is still busy.
+
+Open points
+-----------
+
+- A read dropped while ``clk_core`` stays held through its dummy byte returns
+  0, because the response register loads 0 while the handover is busy. The
+  specification says that a dropped read returns the previous response. The
+  new case restarts the clock inside the dummy byte, so this difference is not
+  checked, and either the specification or ``fb_spi_slave`` must change.
+- The FIFO's Gray step assertions compare each pointer with its value at the
+  previous clock edge. A FIFO reset with no clock edge inside it (the tester's
+  reset in test mode) trips them whenever a pointer was not zero. The new case
+  therefore resets once with the clock running before the stopped-clock reset.

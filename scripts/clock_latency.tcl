@@ -23,7 +23,9 @@ The specification sets these targets for ``clk_core``:
   registers, which count at the ``rx_clk`` pin plus 1.8 ns (its fixed
   internal tree).
 
-Clock gates are listed but not held to the flop window, because they sit ahead
+These targets hold at the slow corner, where the specification sets them, and
+the fast corner lists the same figures for reference. Clock gates are listed
+but not held to the flop window, because they sit ahead
 of the flops that they drive. For ``host_clk`` the clock leaves of the DDR
 output cells of the host port (both flops and the select of the edge
 multiplexer), including the cell that forwards ``host_fclk``, must match within
@@ -146,6 +148,15 @@ proc check_row {check limit measured pass} {
   return [list $check $limit $measured [expr {$pass ? "pass" : "FAIL"}]]
 }
 
+# The specification sets the clk_core latency and skew targets at the slow
+# corner, so at the fast corner those rows are listed without a verdict.
+proc target_row {check limit measured pass} {
+  if {$::corner ne "slow"} {
+    return [list $check $limit $measured "for reference"]
+  }
+  return [check_row $check $limit $measured $pass]
+}
+
 proc clock_gates {clock} {
   global gate_pins
   set pins {}
@@ -198,13 +209,13 @@ if {[llength $receivers] != 1 || ![llength $flops] || [llength $srams] != 2 * [l
     [summary_row flops $flops] [summary_row "SRAM pins" $srams] [summary_row "rx_clk pin" $receivers] \
     [summary_row "clock gates" $gates]]
   write_table $section [list {Check Limit Measured Result} \
-    [check_row "rx_clk late latency" "[dict get $limits rx_clk_max]" [figure $rx_late] [expr {$rx_late <= [dict get $limits rx_clk_max]}]] \
+    [target_row "rx_clk late latency" "[dict get $limits rx_clk_max]" [figure $rx_late] [expr {$rx_late <= [dict get $limits rx_clk_max]}]] \
     [list "rx_clk mid latency" "about [dict get $limits rx_clk_target]" [figure $rx_mid] "for reference"] \
-    [check_row "flop and SRAM mid latency" "[figure $window_low] to [figure $window_high]" \
+    [target_row "flop and SRAM mid latency" "[figure $window_low] to [figure $window_high]" \
       "[figure [tcl::mathfunc::min {*}$register_mids]] to [figure [tcl::mathfunc::max {*}$register_mids]], [llength $outside] outside" \
       [expr {[llength $outside] == 0}]] \
-    [check_row "flop and SRAM late latency" "[dict get $limits sink_max]" "[figure $latest_late], [llength $over] over" [expr {[llength $over] == 0}]] \
-    [check_row "skew" "[dict get $limits skew_max]" [figure $skew] [expr {$skew <= [dict get $limits skew_max]}]]]
+    [target_row "flop and SRAM late latency" "[dict get $limits sink_max]" "[figure $latest_late], [llength $over] over" [expr {[llength $over] == 0}]] \
+    [target_row "skew" "[dict get $limits skew_max]" [figure $skew] [expr {$skew <= [dict get $limits skew_max]}]]]
   puts $section "Latest flop and SRAM clock pins:"
   puts $section ""
   write_table $section [concat {{Sink Kind Early Mid Late}} [record_rows [lrange [lsort -real -decreasing -index 4 $registers] 0 4]]]

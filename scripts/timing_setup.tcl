@@ -223,6 +223,11 @@ if {$clocking eq "propagated"} {
 }
 read_sdc $constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The estimate leaves out the wires of clock nets while the clocks are ideal.
+if {$clocking eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 if {$parasitics eq "placement"} {
   estimate_parasitics -placement
   set parasitics_source "estimated from placement"
@@ -234,9 +239,6 @@ if {$parasitics eq "placement"} {
   set unannotated unknown
   regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
   set parasitics_source "``$parasitics`` ($unannotated drivers not annotated)"
-}
-if {$clocking eq "propagated"} {
-  set_propagated_clock [all_clocks]
 }
 
 # full timing update, which the path reads below rely on

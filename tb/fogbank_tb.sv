@@ -125,6 +125,7 @@ module fogbank_tb;
   int free_residue = 3;
   realtime core_period = 9.765;
   bit host_running = 1'b1;
+  bit core_running = 1'b1;
 
   initial begin : clock_setup
     real period_ns;
@@ -150,7 +151,7 @@ module fogbank_tb;
     fork
       forever begin
         #(core_low_ps / 1000.0);
-        clk_core = 1'b1;
+        clk_core = core_running;
         #((core_period_ps - core_low_ps) / 1000.0);
         clk_core = 1'b0;
       end
@@ -1190,6 +1191,7 @@ module fogbank_tb;
     write_register(ADDR_CONT_LIMIT, 8'h11, 1'b1);
     expect_register(ADDR_MEAS_NOISE, 8'h6B, "write with spi_csn released at 10 ns hold");
     expect_register(ADDR_CONT_LIMIT, 8'h11, "second write with spi_csn released at 10 ns hold");
+    spi_command_while_busy();
     run_probe(16, "spi, probe at the end");
     print_latency();
   endtask
@@ -1338,6 +1340,34 @@ module fogbank_tb;
     write_register(ADDR_MEAS_NOISE, 8'h21);
     expect_register(ADDR_MEAS_NOISE, 8'h21, "write after a reset in mid-transfer");
     start_datapath("spi after reset in mid-transfer");
+  endtask
+
+  // clk_core is held low while a write, a second write and a read complete, so the later two
+  // meet a busy handover and are dropped. The held clock is the only way a host that keeps
+  // the frame lengths can meet that case. The clock restarts in the read's dummy byte, so
+  // the handover has ended when the response is loaded.
+  task automatic spi_command_while_busy();
+    logic [7:0] value;
+    $display("CASE spi: commands completed while the previous one is still handed over");
+    expect_register(7'h00, 8'hFB, "ID read ahead of the held clock");
+    @(negedge clk_core);
+    core_running = 1'b0;
+    write_register(ADDR_MEAS_NOISE, 8'h4D);
+    spi_write(ADDR_CONT_LIMIT, 8'h1E);
+    fork
+      spi_read(ADDR_GATE, value);
+      begin
+        @(negedge spi_csn);
+        #(SPI_HALF * 20);
+        core_running = 1'b1;
+      end
+    join
+    if (value !== 8'hFB)
+      fail($sformatf("read dropped during the handover returned %02h, expected the previous response FB", value));
+    expect_register(ADDR_MEAS_NOISE, 8'h4D, "first write, taken once clk_core runs");
+    expect_register(ADDR_CONT_LIMIT, shadow[ADDR_CONT_LIMIT], "second write, dropped during the handover");
+    write_register(ADDR_CONT_LIMIT, 8'h1E);
+    expect_register(ADDR_CONT_LIMIT, 8'h1E, "write after the dropped one");
   endtask
 
   // host clock stopped mid-profile until the FIFO overflows
@@ -2117,6 +2147,70 @@ module fogbank_tb;
     if (peak == 0 || peak > 12)
       fail($sformatf("test mode: FIFO_PEAK %0d with the host side on clk_core, expected 1 to 12", peak));
     run_probe(64, "first profile after test mode");
+    reset_with_clock_stopped();
+  endtask
+
+  // The tester moves rst_n only while clk_core is stopped, so no clock edge falls inside the
+  // reset. It is pulsed here while columns are being dropped and trigger is high. No column
+  // and no trigger edge follow it, so every counter must read zero and the next profile is
+  // not marked.
+  task automatic reset_with_clock_stopped();
+    line_queue_t lines;
+    $display("CASE test mode: rst_n pulsed with clk_core stopped while columns are dropped");
+    for (int i = 0; i < 40; i++)
+      lines.push_back({1'b1, 1'b1, 1'b0, 1'b0, 48'h0, 3'd7, PROBE_POSITION});
+    wait_clocks_low();
+    capture_enabled = 1'b0;
+    test_mode = 1'b1;
+    scan_driven = 1'b1;
+    scan_drive = 4'h0;
+
+    // The FIFO's Gray step assertions compare with the pointer at the last clock edge, so a
+    // first reset with the clock running brings both pointers to zero before the stop.
+    align_free();
+    rst_n = 1'b0;
+    datapath_reset_state();
+    shadow_reset();
+    #(RESET_MIN);
+    rst_n = 1'b1;
+
+    // CTRL.enable is 0 after the reset, so every column is dropped
+    align_free();
+    trigger = 1'b1;
+    queue_lines(lines);
+    idle_cycles(20);
+
+    // reset without a clock edge, receiver idle from the stop on
+    @(negedge clk_core);
+    core_running = 1'b0;
+    #1;
+    receiver_queue.delete();
+    slink_rx_pkg::next_valid = 1'b0;
+    slink_rx_pkg::next_sop = 1'b0;
+    slink_rx_pkg::next_error = 1'b0;
+    slink_rx_pkg::next_data = 64'h0;
+    rst_n = 1'b0;
+    datapath_reset_state();
+    shadow_reset();
+    #(RESET_MIN / 2.0);
+    trigger = 1'b0;
+    #(RESET_MIN / 2.0);
+    rst_n = 1'b1;
+    #(RESET_MIN);
+    core_running = 1'b1;
+
+    // sweep, then counters and a profile in functional mode
+    idle_cycles(1100);
+    wait_clocks_low();
+    test_mode = 1'b0;
+    scan_driven = 1'b0;
+    capture_enabled = 1'b1;
+    check_counters("rst_n with clk_core stopped");
+    expect_register(ADDR_STATUS, 8'h00, "STATUS after rst_n with clk_core stopped");
+    expect_register(ADDR_FIFO_PEAK, 8'h00, "FIFO_PEAK after rst_n with clk_core stopped");
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    frame_mode = FRAME_RUN;
+    run_probe(16, "profile after rst_n with clk_core stopped");
   endtask
 
   // main
