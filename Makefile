@@ -65,14 +65,20 @@ INPUTS_route = flow/7_route.tcl
 INPUTS_final = flow/8_eco.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
+# The netlist is replaced only when its content changes, and a stamp marks
+# synthesis as done, so that an unchanged netlist keeps its date and the
+# later stages stay as they are.
 synth: $(FLOW_RESULTS)/1_synth.v
-$(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.inputs
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_RESULTS)/synth.done
+	@test -f $@
+$(FLOW_RESULTS)/synth.done: $(FLOW_RESULTS)/synth.inputs
 	mkdir -p $(ORFS_WORK) $(FLOW_RESULTS)
 	rm -rf $(ORFS_WORK)/results $(ORFS_WORK)/logs $(ORFS_WORK)/reports $(ORFS_WORK)/objects
 	$(MAKE) -C $(ORFS_WORK) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) $(ORFS_NETLIST)
-	cmp -s $(ORFS_NETLIST) $@ || cp $(ORFS_NETLIST) $@
+	cmp -s $(ORFS_NETLIST) $(FLOW_RESULTS)/1_synth.v || cp $(ORFS_NETLIST) $(FLOW_RESULTS)/1_synth.v
 	cp $(ORFS_WORK)/reports/ihp-sg13g2/fogbank/$(FLOW_VARIANT)/synth_stat.txt $(FLOW_RESULTS)/1_synth_stat.txt
+	touch $@
 
 scan: $(FLOW_RESULTS)/2_scan.odb
 $(FLOW_RESULTS)/2_scan.odb: $(FLOW_RESULTS)/1_synth.v $(FLOW_RESULTS)/scan.inputs

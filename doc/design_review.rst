@@ -193,8 +193,8 @@ Review of the layout changes
 The floorplan with one SRAM column per hypothesis and the designed
 ``clk_core`` structure (trunk, clock gates at the trunk end, branch balance)
 changed the plan, so they were reviewed in the same way, on the database of
-route-c and the reports of signoff-1. None of these faults is fixed yet, and
-each stands among the open items of the next pass.
+route-c and the reports of signoff-1. The fixes and the runs that show them
+are given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -211,25 +211,29 @@ each stands among the open items of the next pass.
        for the ungated tree sits 2.1 mm from the trunk end, and the clock of
        the SRAM pins of hypothesis 1, bank 1 runs through 16 stages and
        8.3 mm of wire for a 1.36 mm distance.
-     - Open. Keep the trunk and gate nets out of the tree builder, build
-       trees only from the gate buffers and the last trunk net, and fail the
-       stage on a clock wire much longer than its distance.
-     - clock latency report (skew 3.72 ns on route-c)
+     - Fixed. The trunk, splitters and branches are placed cells, and the
+       tree builder gets only the tap nets, the leaf nets and the other
+       clock domains (``-clk_nets``).
+     - clock latency report (skew 3.72 ns on route-c, 0.56 ns in cts-h)
    * - L2
      - serious
      - The balance target (the 90th percentile, 4.06 ns from the pad) lies
        above the 3.5 ns limit, so 4,217 sinks end beyond it. Padding cannot
        pull in the tail, whose gates' registers span up to 1.8 mm.
-     - Open. Cap the target at 3.0 ns and shorten the tail by placing each
-       gate at its registers, fed from a balanced gate net.
-     - clock latency report
+     - Fixed. The leaves are split into 15 taps, and each gate is cloned at
+       every tap that holds some of its registers, so no gated tree spans
+       more than its tap. Taps and then leaf groups are balanced to at least
+       3.0 ns.
+     - clock latency report (late 6.52 ns on route-c, 3.46 ns in cts-h)
    * - L3
      - serious
      - The SRAM clock pins hang on the ungated tree and lag their gated write
        registers by 0.35 to 1.16 ns, where the plan lets them lead by up to
        0.5 ns. With the inputs' 1.04 ns hold at slow, about 800 hold cells
        go to 330 SRAM input pins.
-     - Open. Clock each pair's SRAM pins from its own registers' branch.
+     - Fixed. The SRAM pins hang on their tap's ungated buffer, balanced
+       with the tap's gated groups, and lead their write registers by 0.0 to
+       0.3 ns. Hold cells in func fell from 2,871 to 579.
      - signoff timing hold; hold cell count in the clock tree stage
    * - L4
      - serious
@@ -238,8 +242,7 @@ each stands among the open items of the next pass.
        ends at 0.72 ns and the receiver's registers at 2.49 ns, outside the
        core's window. The tuning also reads the registers' mean in the wrong
        unit.
-     - Open. Place the cell at the branch buffer, legalize before measuring,
-       and target the registers' mean less 1.8 ns within 1.6 ns.
+     - Fixed as proposed. ``rx_clk`` arrives at 1.20 ns in cts-h.
      - receiver boundary and clock latency reports
    * - L5
      - serious
@@ -247,7 +250,9 @@ each stands among the open items of the next pass.
        host and SPI domains on ``clk_core``. Shift hold at fast fails on
        383 endpoints in signoff-1, worst -1.69 ns, and a chain head from
        ``host_data[2]`` misses by 1.97 ns.
-     - Open. Add the shift mode to hold repair, scan inputs included.
+     - Fixed. The clock tree stage repairs hold in the shift and then the
+       capture mode, each with its own constraints (101 and 0 cells in
+       cts-h). The clock multiplexers' test inputs hang on the nearest tap.
      - signoff timing, shift mode at fast
    * - L6
      - serious
@@ -255,9 +260,10 @@ each stands among the open items of the next pass.
        east is the 52 um gap under the array. The placer strings its Kalman
        pipe over both channels and the band, and the eastern channel carries
        1,346 of route-c's 3,344 overflows where tracks exist.
-     - Open. Widen the gap under the array with rows for a repeater stage of
-       hypothesis 0's words (latency 11 of 12 cycles), and keep the pipes out
-       of the channels.
+     - Partly fixed. The east strip above the array is closed to the global
+       placer, which removed the traffic across the eastern SRAMs. The Kalman
+       pipes still spread over both channels, and the gap under the array
+       has no rows.
      - global routing overflow of the routing stage
    * - L7
      - serious
@@ -265,8 +271,9 @@ each stands among the open items of the next pass.
        strip holds no room for them, so the edge multiplexer of
        ``host_data[15]`` sits 1.55 mm from its pad. Host port skew is
        4.26 ns.
-     - Open. Place every ``fb_ddr_out`` at its pad before global placement,
-       with a ``host_clk`` spine down the east strip.
+     - Fixed. Every ``fb_ddr_out`` is placed FIRM at its pad, with a
+       balanced ``host_clk`` tree of placed buffers (leaves within 31 ps).
+       Host port skew is 0.85 ns in cts-h.
      - host port skew report, signoff timing of the host ports
    * - L8
      - serious
@@ -275,9 +282,9 @@ each stands among the open items of the next pass.
        utilization checks also count the plain blockages (the gaps under and
        inside the array) as blocked, which the specification's definition
        does not.
-     - Open. Count only SRAMs, halos and the keep-out as blocked, and size
-       the core from the cell area after the tree and repair. This moves the
-       outline, so it needs a new freeze.
+     - Counting fixed. The checks now count only SRAMs, their halos and the
+       receiver with its keep-out as blocked. The outline stays frozen, so
+       the final figure depends on how many cells the tree and repair add.
      - utilization report, floorplan check
    * - L9
      - minor
@@ -285,7 +292,8 @@ each stands among the open items of the next pass.
        pair sizes and keep-out sides, which the floorplan script no longer
        uses, and places fb_spi_slave and fb_regs under the north pads, where
        the array reaches the core's top edge.
-     - Open. Regenerate the table from the script's printout.
+     - Fixed. The table is regenerated from the script's printout and the
+       units are placed as the placed database shows.
      - reading of the specification against ``flow/3_floorplan.tcl``
 
 Open items

@@ -1031,11 +1031,22 @@ the host and SPI domains are clocked close to the core registers. Scan chains
 are stitched branch by branch, because every shift path between two branches
 needs hold delay.
 
-``host_clk`` is balanced over the east DDR cells and ``host_fclk``. The DDR
-cells abut their pads, and the ``host_clk`` leaves to them match within 50 ps.
+``host_clk`` is balanced over the east DDR cells and ``host_fclk``. Every
+``fb_ddr_out`` is placed beside its pad before global placement and held
+there (flow/host_port.tcl). The host clock multiplexer stands at the
+``host_clk`` pad, and a tree of placed buffers runs from it to the middle of
+the host group and then in equal arms to one ``sg13g2_buf_4`` per DDR cell,
+which drives the cell's two flops and the select of its edge multiplexer.
+These leaves match within 50 ps. The scan output of each DDR flop is
+buffered, so that the chain's wire does not load the pad path.
+
 Pad rise and fall mismatch into the board load, with derates, takes about
-0.5 ns of the 0.9 ns that setup uncertainty leaves of the host port window, so
-the rest of the path has little room.
+0.5 ns of the 0.9 ns that setup uncertainty leaves of the host port window,
+so the rest of the path has little room. The data leaves its flop one
+clock-to-output after the edge, while the forwarded clock leaves its edge
+multiplexer at the edge itself. Two ``sg13g2_buf_2`` ahead of the
+``host_fclk`` pad delay the forwarded edge by about 0.2 ns at the slow corner,
+which centres the data on it.
 
 Test
 ----
@@ -1236,11 +1247,15 @@ this die size. The kit's DRC is run on a small layout holding one rotated
 macro before the floorplan depends on it.
 
 The logic fills the free core that the array and the receiver leave: the
-band east of the receiver keep-out (775 x 780 um), the two channels (100 x
-1,400 um each) and a strip of 73.5 um between the array and the core's east
-edge. The array reaches within 2.5 um of the core's top edge, so no unit sits
-under the north pads. In the placed database the units stand as follows
-(die coordinates of the central 90% of each unit's cells, in um):
+band east of the receiver keep-out (775 x 780 um) and the two channels (100 x
+1,400 um each). The strip of 73.5 um between the array and the core's east
+edge holds the host port's DDR cells, which are placed at their pads first,
+and it is closed to the global placer above the array's lower edge. Cells
+placed there had talked to the channels across the eastern SRAMs on Metal5,
+where global routing overflowed. The array reaches within 2.5 um of the
+core's top edge, so no unit sits under the north pads. In the placed database
+the units stand as follows (die coordinates of the central 90% of each unit's
+named cells, in um):
 
 .. list-table::
    :header-rows: 1
@@ -1250,35 +1265,35 @@ under the north pads. In the placed database the units stand as follows
      - x, y
      - Place
    * - fb_ingest
-     - 1,440-1,716, 410-1,370
-     - band, against the receiver's east edge and its pins, a fifth in the
+     - 1,438-1,683, 408-1,406
+     - band, against the receiver's east edge and its pins, a quarter in the
        foot of the channel of hypothesis 1
    * - fb_predict, fb_assoc
-     - 1,446-1,935, 391-2,527
-     - band (76% and 84%), the rest in the channel of hypothesis 1
+     - 1,452-1,757, 370-2,434
+     - band (75%), the rest mostly in the channel of hypothesis 1
    * - fb_kalman 0
-     - 744-1,705, 826-2,459
-     - both channels and the band
+     - 744-1,702, 850-2,446
+     - channel of hypothesis 1 (46%), channel of hypothesis 0 (32%) and band
    * - fb_kalman 1
-     - 1,706-2,203, 852-2,387
-     - band, east strip and the channel of hypothesis 1
+     - 1,683-2,085, 707-2,328
+     - band (84%), the rest in the channel of hypothesis 1
    * - fb_state_store, hypothesis 0
-     - 759-832, 1,181-2,380
-     - channel of hypothesis 0, beside its banks
+     - 798-1,728, 1,172-2,366
+     - channel of hypothesis 0 (88%), beside its banks
    * - fb_state_store, hypothesis 1
-     - 1,715-1,920, 1,079-2,361
-     - channel of hypothesis 1 (81%), the rest below it in the band
+     - 1,705-1,898, 1,074-2,347
+     - channel of hypothesis 1 (84%), the rest below it in the band
    * - fb_format, fb_clock_reset
-     - 1,649-1,937, 554-1,302
-     - band, fb_format partly in the foot of the channel of hypothesis 1
+     - 1,609-2,008, 646-1,395
+     - band, a third in the foot of the channel of hypothesis 1
    * - fb_regs, fb_spi_slave
-     - 1,665-1,856, 822-1,041
+     - 1,571-1,742, 847-1,077
      - middle of the band
    * - fb_out_fifo
-     - 1,695-2,170, 361-743
+     - 1,801-2,189, 355-779
      - south-east corner of the band
    * - fb_host_port
-     - 2,003-2,178, 652-2,122
+     - 2,185-2,211, 355-2,189
      - along the east edge, beside the host pads
 
 The receiver keep-out spans 338-1,438 by 340-1,120 um and the array

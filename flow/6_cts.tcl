@@ -545,7 +545,9 @@ set host_nets [host_clock_tree]
 # and the ungated buffers), the leaf nets and the other clock domains. The
 # trunk and branches are left as placed, because without -clk_nets the
 # tree builder buffers them again. The kit's fanout limit of 8 binds the
-# clock nets too, so leaves cluster by eight at most.
+# clock nets too, so leaves cluster by eight at most. The local trees span
+# at most a tap, and with sg13g2_buf_16 in the list the builder used it for
+# nearly all of its 1,300 buffers (60,000 um2), so it gets the smaller two.
 set tree_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -567,8 +569,8 @@ foreach net [$block getNets] {
 set tree_nets [concat $tree_nets $host_nets]
 puts "tree builder: [llength $tree_nets] clock nets"
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -balance_levels -obstruction_aware -apply_ndr none \
   -repair_clock_nets

@@ -226,28 +226,18 @@ check_placement
 global_connect
 
 # detailed routing
-set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+# On this floorplan the router's markers fell by half per iteration at
+# first and by under 5% per iteration after the sixth (route-c), so it
+# stops after 20.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
 detailed_route -output_drc $reports/7_route_drc.rpt \
   -droute_end_iter $iterations -verbose 1
 write_db $results/7_route.odb
 step_done "detailed routing"
 
-# second antenna round
-# Nets that still break the rule on the routed wires get diodes, and the
-# router runs once more. The fill cells make way for the diodes first.
-set antenna_nets [check_antennas -report_file $reports/7_route_antennas_first.rpt]
-puts "antenna nets after detailed routing: $antenna_nets"
-if {$antenna_nets > 0} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement
-  global_connect
-  detailed_route -output_drc $reports/7_route_drc.rpt \
-    -droute_end_iter $iterations -verbose 1
-  write_db $results/7_route.odb
-  step_done "second antenna round"
-}
-
+# antennas on the routed wires
+# A second round of diodes and routing stopped with DRT-0352 (congested
+# guides) after repair_antennas on this floorplan, so the nets that remain
+# are reported and left to sign-off.
 set antenna_nets [check_antennas -report_file $reports/7_route_antennas.rpt]
-puts "antenna nets after the last round: $antenna_nets"
+puts "antenna nets after detailed routing: $antenna_nets"

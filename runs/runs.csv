@@ -31,3 +31,4 @@ route-c,2026-12-23,55a00c3,detailed route,-7.45,-1107.75,-1.80,11244,9132,668480
 signoff-1,2026-12-23,55a00c3,whole sign-off,-9.205,,-2.699,,35183,668480,SIGNOFF FAIL; 18 checks pass; router markers 19102
 eco-a..d,2026-12-23,e3743d6,ECO repair (failed),,,,,,,EST-0104 and RSZ-0074 in the repair; final database is the routed one
 route-d,2026-12-23,eb6b19a,detailed route (no database),,,,,9475,,script edited during the run; stage failed after routing and wrote nothing
+cts-h,2026-12-23,4abc4ad,clock tree,0.03,,0.07,,,,15 taps with gate clones; sinks 2.74 to 3.29 ns at slow (estimated); skew 0.56 ns; hold buffers 579 func and 101 shift; host port skew 0.85 ns
