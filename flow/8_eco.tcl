@@ -60,6 +60,23 @@ if {$open_pins > 0} {
   exit 1
 }
 
+# netlist names
+# Verilog keeps nets and instances in one name space, so a net that shares
+# its name with an instance makes the written netlist illegal. Such a net
+# takes the suffix _net.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend renamed [$net getName]
+    $net rename "[$net getName]_net"
+  }
+}
+puts "nets renamed: [llength $renamed] $renamed"
+
 # final database and views
 # They are written before extraction, which drops the router's patches.
 write_db $results/8_eco.odb
