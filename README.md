@@ -17,32 +17,32 @@ are in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. The first whole sign-off run
-(`runs/signoff-1.rst`, on the routed database route-c) ends in SIGNOFF FAIL:
-18 checks pass, and grid, routing, antenna, ir, drc, lvs, slack, clocks,
-electrical, sdc, goals and record fail. Its GDS is not one to hand off.
-Figures name the run (under `runs/`) and the commit that gave them.
+The design is not signed off. The second whole sign-off run
+(`runs/signoff-2.rst`, on the routed database route-f) leaves routing,
+antenna, drc, lvs, slack, clocks and electrical open, each in
+`signoff/pending` with its figure, and every other check passes. Figures
+name the run (under `runs/`) that gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-1, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench bound 11 (workload), 122 in the host run, whose bound counts a word held while host_clk is stopped | signoff-1 |
-| FIFO peak occupancy | within 64 | 55 | signoff-1 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass on RTL, synthesized and final netlists; 97.5% lines, 96.2% branches | signoff-1 |
-| Logic cells | about 32,000 | 25,338 at NUM_HYP = 2; 30,324 cells synthesized in all | `runs/synthesis.rst`, signoff-1 |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-2, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench bound 11 to 12 | signoff-2 |
+| FIFO peak occupancy | within 64 | 55 | signoff-2 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass on RTL, synthesized and final netlists; 97.5% lines, 96.2% branches; `--seed 2` draw 26 of 30 | signoff-2, `runs/mutants.rst` |
+| Logic cells | about 32,000 | 25,349 at NUM_HYP = 2; 30,324 cells synthesized in all; 38,807 placed | signoff-2 |
 | Die and core | near square, 52% of the free core | die 2,551 x 2,909 um (7,420,859 um2), core 1,875.36 x 2,233.98 um | `runs/floorplan-columns.rst` |
-| Utilization | 52% of the free core | 52.0% at the floorplan, 67.0% routed | route-c |
-| Setup, slow, 5% OCV, every mode | met | func -9.205 ns; spi recovery -6.55 ns | signoff-1 |
-| Hold, fast and slow | met | -2.699 ns | signoff-1 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 6.52 ns late, rx_clk 0.72 ns | route-c |
-| Clock skew | 0.8 ns | 3.72 ns | route-c |
-| Host port | each pad within 1.5 ns of host_fclk | 4.26 ns at host_data[15]; output setup -3.40 ns | route-c, signoff-1 |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.33 ns) | route-c |
-| Routing, antennas | no marker | 19,102 router markers, 239 antenna nets | signoff-1 |
-| DRC, LVS | clean | 35,183 DRC markers in 29 rules; LVS 26 shorts | signoff-1 |
-| Power, IR drop, EM | 3% per rail, DC limits | 93.5 mW; IR not run (317 cells without supply net); EM not run | signoff-1 |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | keep-out clean; AVDD and AVSS shorted to the core supplies by router wires over the ring | route-c |
-| Scan | four chains within 5%, shift through every chain | 1,075 to 1,076 flops, shift passes on the final netlist | route-c |
+| Utilization | 52% of the free core | 53.4% routed (1.163 mm2 free core) | route-f |
+| Setup, slow, 5% OCV, every mode | met | func -0.828 ns (27 endpoints); recovery -0.717 ns; spi_miso in test mode -7.04 ns | signoff-2 |
+| Hold, fast and slow | met | -0.003 ns (1 endpoint) | signoff-2 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.503 ns late, rx_clk 1.19 ns | route-f |
+| Clock skew | 0.8 ns | 0.803 ns | route-f |
+| Host port | each pad within 1.5 ns of host_fclk | 0.82 ns at slow, 0.57 ns at fast; output setup -0.171 ns | route-f, signoff-2 |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.317 ns) | route-f |
+| Routing, antennas | no marker | 1,088 router markers, 66 antenna nets | signoff-2 |
+| DRC, LVS | clean | 1,502 DRC markers; LVS 10 shorts | signoff-2 |
+| Power, IR drop, EM | 3% per rail, DC limits | 81.4 mW; IR drop VDD 1.19%, VSS 0.92%; EM within limits (worst 0.364 of the limit) | signoff-2 |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-f |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-f |
 
 ## Status
 
@@ -51,28 +51,42 @@ review finding or a failing test. The outline is fixed at the die and core
 above, and the sign-off configuration holds it as goals.
 
 Closed: specification and interface documents, the bit-exact model with its
-generated cases, the full-size RTL, the receiver views, the chip testbench
-(eight runs, BENCH PASS), constraints for the three modes, and the flow from
-synthesis through scan, floorplan, power grid, placement, clock tree,
-routing, ECO and GDS, with the project's own checks and the hand-off targets.
+generated cases, the full-size RTL, the receiver views, the chip testbench,
+constraints for the three modes, and the flow from synthesis through scan,
+floorplan, power grid, placement, clock tree, routing, ECO and GDS with seal
+ring and fill, with the project's own checks and the hand-off targets. The
+clock tree is built from 15 placed taps with clock gate clones
+(`runs/cts-taps.rst`), and the host DDR cells stand at their pads under a
+balanced `host_clk` tree.
 
-Every miss stands in `signoff/pending` with its figure. The largest are:
+Open, each in `signoff/pending`:
 
-- Global routing overflows at the array's lower edge, where only the channels
-  and the east strip have vertical tracks, and its detours over the pad ring
-  become most of the router's markers (`runs/route-1.rst`).
-- The clock tree misses its latency and skew targets, and the host port has
-  no tree of its own over its DDR cells (`runs/cts-trunk.rst`).
-- Antenna repair is not yet in the routing stage, and the ECO stage's repair
-  stops on the routed database (EST-0104, RSZ-0074), so the final database
-  is the routed one.
-- A review of the column floorplan and the clock structure found nine faults
-  (L1 to L9 in `doc/design_review.rst`), all open.
-- The mutant draw `--seed 2` catches 24 of 30 (the bar is 26). The default
-  draw, which CI and sign-off judge, passes (`runs/mutants.rst`).
+- The channels between the SRAMs lack vertical tracks (review finding L6).
+  Routes cross the SRAMs' Metal4 supply stripes, which gives most router,
+  DRC and LVS markers, and hypothesis 0's Kalman pipe spreads over both
+  channels, which holds the last func setup misses (`runs/route-2.rst`).
+- 66 antenna nets remain after the routing stage's repair; a second round
+  stops in the router (DRT-0352).
+- The clock tree is balanced on placement estimates, so the routed latency
+  and skew miss their limits by 3 ps, and 167 clock pins exceed 150 ps of slew
+  at typical. The SPI domain's test-mode clock reaches `shift_out[7]` 3 ns
+  late, which fails `spi_miso` setup and port register skew in shift and
+  capture.
+- The ECO stage's repair stops on the routed database (EST-0104, RSZ-0074),
+  so the final database is the routed one.
+- The GDS stage's density check finds global Metal2 at 31.25% against 35%
+  and 800 um windows over the empty receiver below their minimum; sign-off's
+  DRC lists them too.
+- The specification says a read dropped during the SPI handover returns the
+  previous response, while `fb_spi_slave` returns 0 if `clk_core` stays
+  stopped through the dummy byte; the testbench does not reach that case. The
+  FIFO's Gray-step assertions fire on a reset given with the clock stopped
+  (`runs/mutants.rst`).
 - The empty-slot code of the receiver (strength 0) and the bond map of the
   east side (21 pads for 18 leads) need outside confirmation
   (`doc/design_review.rst`).
+- The locked limits give 64,000 cells where the requirements plan about
+  32,000, so the size bar allows more than the requirements intend.
 
 ## Tools
 
@@ -103,9 +117,7 @@ the four-state reset simulation, the receiver boundary report, clock latency
 and skew, host port skew, the receiver keep-out, AVDD and AVSS connectivity
 from an extraction of the GDS, electromigration from sign-off's IR currents,
 and utilization. `make handoff` writes the hand-off views (GDS, LEF, Liberty
-for slow and fast, netlist, SPEF, SDC) into `build/handoff`. It has not yet
-been run to its end, because the GDS stage stops on its seal ring check for
-the routed database (`runs/signoff-1.rst`).
+for slow and fast, netlist, SPEF, SDC) into `build/handoff`.
 
 Other targets: `make bench`, `make check-floorplan`, `make picture`,
 `make cases` and `make r90-drc` (kit DRC on one SRAM at R0 and R90). `NUM_HYP=3` selects
