@@ -34,4 +34,4 @@ route-d,2026-12-23,eb6b19a,detailed route (no database),,,,,9475,,script edited 
 cts-h,2026-12-23,4abc4ad,clock tree,0.03,,0.07,,,,15 taps with gate clones; sinks 2.74 to 3.29 ns at slow (estimated); skew 0.56 ns; hold buffers 579 func and 101 shift; host port skew 0.85 ns
 route-e,2026-12-23,4abc4ad,detailed route (stopped),,,,5047,,,tree with sg13g2_buf_16 in the builder's list; stopped after the first router iteration (49055 markers) for the smaller tree buffers
 route-f,2026-12-23,485d9c3,detailed route,0.03,,-0.15,5109,1126,620744,20 iterations; 66 antenna nets; 1040 of the markers over the SRAMs; slack on global-route parasitics
-signoff-2,2026-12-23,d05357f,whole sign-off,-0.828,,-0.003,,1502,620744,SIGNOFF FAIL on five stale pending rows; open: routing antenna drc lvs slack clocks electrical; IR 1.19 %
+signoff-2,2026-12-23,d05357f,whole sign-off,-0.828,,-0.003,,1502,620744,SIGNOFF FAIL on five stale pending rows; repeated with new rows: SIGNOFF OPEN (23 pass; open routing antenna drc lvs slack clocks electrical); IR 1.19 %

@@ -10,6 +10,10 @@ ir, sdc, goals, record)::
 
   SIGNOFF FAIL fogbank (not signed off): 18 passed; failed: grid, ir, sdc, goals, record; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
+The repeated run, on the same database with the new pending rows, ends::
+
+  SIGNOFF OPEN fogbank (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
 What changed since signoff-1
 ----------------------------
 
@@ -55,7 +59,12 @@ What is left
   by 0.171 ns; and ``spi_miso`` in the test modes, where the SPI domain's
   clock comes through its multiplexer from a tap and reaches ``shift_out[7]``
   3 ns after the core registers, which also fails port register skew.
-- clocks: 167 clock pins above 150 ps of slew at typical.
+- clocks: 167 clock pins above 150 ps of slew at typical. The tree builder
+  puts some buffers over the SRAMs, and the legalizer then moves them to the
+  nearest rows: the leaf buffer of six ``rd_word`` registers in the channel
+  of hypothesis 1 stands in the east strip at (2146, 1340) um, 420 um away,
+  with 0.29 pF of wire. Such buffers need moving back to their sinks before
+  legalization.
 - electrical: the analog receiver inputs under the board's driver and load,
   and two nets with fanout above 8 (the SPI reset gate, and a root that the
   tree builder split from a tap's ungated net).

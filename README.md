@@ -18,9 +18,9 @@ are in `doc/design_review.rst`.
 ## Targets and results
 
 The design is not signed off. The second whole sign-off run
-(`runs/signoff-2.rst`, on the routed database route-f) leaves routing,
-antenna, drc, lvs, slack, clocks and electrical open, each in
-`signoff/pending` with its figure, and every other check passes. Figures
+(`runs/signoff-2.rst`, on the routed database route-f) ends in SIGNOFF OPEN:
+23 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical
+stay open, each in `signoff/pending` with its figure. Figures
 name the run (under `runs/`) that gave them.
 
 | Target | Specification | Measured | Run |
