@@ -1012,6 +1012,12 @@ tree script (flow/6_cts.tcl):
        buffer for the group's ungated sinks. The tree builder makes the local
        trees below them, with leaf clusters of at most eight sinks.
 
+The tree builder places its buffers on its own grid, some of them over the
+SRAMs, and the legalizer then moved them far from their loads. So each leaf
+buffer of the local trees is moved to the centre of its clock pins before
+legalization, and any other tree buffer that stands on a macro or blockage
+is moved to the centre of its loads.
+
 A clock gate whose registers fall under several taps is cloned at each of
 them, with the same ``GATE`` and ``SCE`` inputs, and the original serves the
 tap with most of its registers. Each gate drives a ``sg13g2_buf_16`` (or
@@ -1022,7 +1028,9 @@ tree spans more than its tap.
 The latency is balanced in two steps at the slow corner with the estimated
 wires. Delay cells ahead of each tap buffer first bring every tap to the
 latest tap's mean. Delay cells ahead of each leaf buffer then bring every
-group to the same target, which is at least 3.0 ns from the pad. The
+group to the same target, which is at least 3.0 ns from the pad. The tree builder gives
+the SRAM clock pins a subtree of their own beside the registers', so each
+SRAM pin is balanced on its own, with its delay cells beside the pin. The
 receiver's clock pin has a branch of its own from the first trunk buffer, with
 its delay cells beside its branch buffer, tuned so that the pin sees the clock
 1.8 ns before the core registers' mean, within its 1.7 ns limit. The test
@@ -1301,7 +1309,10 @@ The receiver keep-out spans 338-1,438 by 340-1,120 um and the array
 1,644-1,744 um.
 
 The SRAMs block Metal1 to Metal4, so signals cross a macro only on Metal5
-(horizontal), which also carries the SRAM power straps. Signals use Metal1 to
+(horizontal), which also carries the SRAM power straps. The SRAM view blocks
+Metal1 and Metal3 whole but Metal2 and Metal4 only between its supply
+stripes, so the routing stage blocks Metal2 and Metal4 over each SRAM up to
+1 um from its edge, where its pins are. Signals use Metal1 to
 Metal5, and the power grid uses TopMetal1 and TopMetal2. SRAM power pins on
 Metal4 are reached from Metal5 straps. Static IR drop is limited to 3% on each
 rail, and the grid straps and supply pads stay within the DC electromigration

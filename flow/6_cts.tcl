@@ -591,6 +591,55 @@ if {[llength $open_clocks] > 0} {
   exit 1
 }
 
+# tree buffers at their loads
+# The tree builder put 594 of its buffers over the SRAMs and blockages, and
+# the legalizer then moved them up to 420 um from their loads (route-f).
+# A leaf buffer, whose loads are clock pins, goes to its loads' centre, and
+# any other buffer that stands on a blocked spot does too. Where the centre
+# is blocked, the buffer goes to the load nearest it.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads [iterm_location $iterm]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  lassign [iterm_location [$inst findITerm X]] x y
+  if {[llength $loads] == 0 || (!$leaf && [is_free $x $y])} {
+    continue
+  }
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}] \
+    [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]]
+  if {![is_free {*}$centre]} {
+    set best ""
+    set best_distance inf
+    foreach load $loads {
+      set value [distance $load $centre]
+      if {$value < $best_distance && [is_free {*}$load]} {
+        set best_distance $value
+        set best $load
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set centre $best
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+  incr moved_buffers
+}
+puts "tree buffers moved to their loads: $moved_buffers"
+
 # legal places for the tree builder's buffers
 detailed_placement -max_displacement {1000 500}
 check_placement

@@ -21,12 +21,17 @@ proc arrival {pin} {
 }
 
 # puts a cell of the given master in front of one input pin, placed at the
-# given instance
+# given instance, or at the pin itself on a macro
 proc insert_before {iterm master_name name place} {
   set master [[ord::get_db] findMaster $master_name]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $::block $master $name]
   lassign [$place getLocation] x y
+  if {[[$place getMaster] getType] eq "BLOCK"} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $::block "${name}_net"]
@@ -110,6 +115,13 @@ proc measure {} {
     lassign [roots_of $iterm] group tap
     if {$group eq "" || $tap eq ""} {
       continue
+    }
+
+    # The tree builder gives the SRAM pins a tree of their own beside the
+    # registers', which came out up to 0.5 ns early, so each SRAM pin is a
+    # group of its own, padded right at the pin.
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+      set group $iterm
     }
     lappend all $value
     dict lappend groups $group $value

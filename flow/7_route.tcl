@@ -54,6 +54,24 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# SRAM routing blockage
+# The SRAM view blocks Metal1 and Metal3 whole, but Metal2 and Metal4 only in
+# part, and route-f's routes through the gaps shorted against the macros'
+# Metal4 supply stripes. Metal2 and Metal4 are blocked over each SRAM up to
+# 1 um from its edge, where the pins are.
+set margin [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]
+  }
+}
+
 # macro input diodes
 # The SRAM and receiver views give antenna areas only at their pins, so a
 # long net into a macro can break the rule inside it while check_antennas
