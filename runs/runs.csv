@@ -35,4 +35,5 @@ cts-h,2026-12-23,4abc4ad,clock tree,0.03,,0.07,,,,15 taps with gate clones; sink
 route-e,2026-12-23,4abc4ad,detailed route (stopped),,,,5047,,,tree with sg13g2_buf_16 in the builder's list; stopped after the first router iteration (49055 markers) for the smaller tree buffers
 route-f,2026-12-23,485d9c3,detailed route,0.03,,-0.15,5109,1126,620744,20 iterations; 66 antenna nets; 1040 of the markers over the SRAMs; slack on global-route parasitics
 signoff-2,2026-12-23,d05357f,whole sign-off,-0.828,,-0.003,,1502,620744,SIGNOFF FAIL on five stale pending rows; repeated with new rows: SIGNOFF OPEN (23 pass; open routing antenna drc lvs slack clocks electrical); IR 1.19 %
-route-g,2026-12-23,this record,detailed route,-0.02,,,5328,361,,leaf tree buffers at their loads; SRAM pins balanced alone; Metal2 and Metal4 blocked over the SRAMs; 83 antenna nets
+route-g,2026-12-23,ca498cd,detailed route,-0.02,,,5328,361,,leaf tree buffers at their loads; SRAM pins balanced alone; Metal2 and Metal4 blocked over the SRAMs; 83 antenna nets
+signoff-3,2026-12-23,ca498cd,whole sign-off,-1.848,,-0.039,,1395,,SIGNOFF FAIL on record only; open routing antenna drc lvs slack clocks electrical; 361 router markers

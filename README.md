@@ -17,11 +17,13 @@ are in `doc/design_review.rst`.
 
 ## Targets and results
 
-The design is not signed off. The second whole sign-off run
-(`runs/signoff-2.rst`, on the routed database route-f) ends in SIGNOFF OPEN:
-23 checks pass, and routing, antenna, drc, lvs, slack, clocks and electrical
-stay open, each in `signoff/pending` with its figure. Figures
-name the run (under `runs/`) that gave them.
+The design is not signed off. The latest whole sign-off run
+(`runs/signoff-3.rst`, on route-g, commit ca498cd) ends in SIGNOFF FAIL: 22
+checks pass, `record` fails because the figures moved from the recorded
+run signoff-2, and routing, antenna, drc, lvs, slack, clocks and electrical
+stay open, each in `signoff/pending` with its figure. signoff-2 on route-f
+ended in SIGNOFF OPEN (`runs/signoff-2.rst`). The table gives route-g and
+signoff-3 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,16 +33,16 @@ name the run (under `runs/`) that gave them.
 | Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass on RTL, synthesized and final netlists; 97.5% lines, 96.2% branches; `--seed 2` draw 26 of 30 | signoff-2, `runs/mutants.rst` |
 | Logic cells | about 32,000 | 25,349 at NUM_HYP = 2; 30,324 cells synthesized in all; 38,807 placed | signoff-2 |
 | Die and core | near square, 52% of the free core | die 2,551 x 2,909 um (7,420,859 um2), core 1,875.36 x 2,233.98 um | `runs/floorplan-columns.rst` |
-| Utilization | 52% of the free core | 53.4% routed (1.163 mm2 free core) | route-f |
-| Setup, slow, 5% OCV, every mode | met | func -0.828 ns (27 endpoints); recovery -0.717 ns; spi_miso in test mode -7.04 ns | signoff-2 |
-| Hold, fast and slow | met | -0.003 ns (1 endpoint) | signoff-2 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.503 ns late, rx_clk 1.19 ns | route-f |
-| Clock skew | 0.8 ns | 0.803 ns | route-f |
-| Host port | each pad within 1.5 ns of host_fclk | 0.82 ns at slow, 0.57 ns at fast; output setup -0.171 ns | route-f, signoff-2 |
+| Utilization | 52% of the free core | 53.3% routed (1.163 mm2 free core) | route-g |
+| Setup, slow, 5% OCV, every mode | met | func -1.848 ns (16 endpoints); spi_miso in test mode -6.31 ns | signoff-3 |
+| Hold, fast and slow | met | -0.039 ns (6 endpoints) | signoff-3 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.556 ns late, rx_clk 1.19 ns | route-g |
+| Clock skew | 0.8 ns | 0.921 ns | route-g |
+| Host port | each pad within 1.5 ns of host_fclk | 0.82 ns at slow, 0.56 ns at fast; output setup -0.169 ns | route-g, signoff-3 |
 | Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast (least margin 0.317 ns) | route-f |
-| Routing, antennas | no marker | 1,088 router markers, 66 antenna nets | signoff-2 |
-| DRC, LVS | clean | 1,502 DRC markers; LVS 10 shorts | signoff-2 |
-| Power, IR drop, EM | 3% per rail, DC limits | 81.4 mW; IR drop VDD 1.19%, VSS 0.92%; EM within limits (worst 0.364 of the limit) | signoff-2 |
+| Routing, antennas | no marker | 361 router markers, 83 antenna nets | signoff-3 |
+| DRC, LVS | clean | 1,395 DRC markers; LVS 12 shorts | signoff-3 |
+| Power, IR drop, EM | 3% per rail, DC limits | 80.1 mW; IR drop VDD 1.11%; EM within limits on route-f (worst 0.364 of the limit), not run on route-g | signoff-3, signoff-2 |
 | Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-f |
 | Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-f |
 
@@ -68,8 +70,9 @@ Open, each in `signoff/pending`:
 - 66 antenna nets remain after the routing stage's repair; a second round
   stops in the router (DRT-0352).
 - The clock tree is balanced on placement estimates, so the routed latency
-  and skew miss their limits by 3 ps, and 167 clock pins exceed 150 ps of slew
-  at typical. The SPI domain's test-mode clock reaches `shift_out[7]` 3 ns
+  and skew miss their limits (late 3.556 ns, skew 0.921 ns on route-g), and
+  balancing the SRAM pins to their registers took away the lead that the
+  SRAM address paths had used (func setup -1.848 ns). The SPI domain's test-mode clock reaches `shift_out[7]` 3 ns
   late, which fails `spi_miso` setup and port register skew in shift and
   capture.
 - The ECO stage's repair stops on the routed database (EST-0104, RSZ-0074),
