@@ -1203,14 +1203,15 @@ The sizes below are those that the floorplan script uses and prints.
      - 173 um
      - placement rows between the halos of its pair, the whole hypothesis
    * - Channel of hypothesis 1
-     - 109 um
+     - 107.7 um
      - placement rows between the halos of its pair, its state store
    * - Gap between the banks of a column
      - 10 um
      - blocked beside the SRAMs, open in the channel
    * - Gap between the hypotheses' columns
-     - 0.62 um
-     - the least NWell spacing of two SRAMs back to back (kit DRC)
+     - 1.9 um
+     - NWell spacing of different nets (NW.b1, 1.8 um), since the SRAM's
+       NWell fills its outline
    * - SRAM array
      - 1,844.1 x 1,380.98 um
      - four columns of two SRAMs, two columns per hypothesis
@@ -1314,8 +1315,11 @@ The macros stand at R90 and R270, which their LEF allows, so each has its
 pins on a vertical edge. Two macros form a pair with their pin edges facing
 a channel of placement rows. Each hypothesis has a column of two pairs above
 the receiver, bank 0 above bank 1, and the channel continues through the
-10 um gap between the banks. The two columns stand back to back, 0.62 um
-apart, with no pins on the facing edges. The kit's DRC is run on a small
+10 um gap between the banks. The two columns stand back to back, 1.9 um
+apart, with no pins on the facing edges. The chip's deck takes the NWells
+of the two columns as different nets, which need 1.8 um (NW.b1). At 0.62 um,
+where a lone pair of macros passes the same-net rule NW.b, route-m had 264
+NW.b1 markers along the seam, so hypothesis 1's channel gave up 1.3 um. The kit's DRC is run on a small
 layout holding one rotated macro, and on two macros back to back, before
 the floorplan depends on them (flow/r90_check.py).
 
@@ -1363,10 +1367,10 @@ regions as placed):
      - 0.157 mm2
      - 0.240 mm2
      - 65.4%
-   * - channel of hypothesis 1, 109 um
+   * - channel of hypothesis 1, 107.7 um
      - 0.037 mm2
-     - 0.151 mm2
-     - 24.6%
+     - 0.149 mm2
+     - 24.8%
    * - band and east strip
      - 0.328 mm2
      - 0.659 mm2
@@ -1405,8 +1409,8 @@ placement strings across each corridor.
        gate distances, spreads and misses out, the candidates in), plus
        clock branches, resets and scan
    * - Channel of hypothesis 1, just above its mouth
-     - 109 um and two 5 um halos
-     - 248 on Metal2 and 248 on Metal4
+     - 107.7 um and two 5 um halos
+     - 245 on Metal2 and 245 on Metal4
      - about 290: the read and write words of both banks (64 each way
        for each), the addresses and enables, and the pins of the lower
        bank that stand above the store's registers
@@ -1427,7 +1431,8 @@ above its mouth, because the registers of its store gather at the mouth
 while the pins of the lower bank spread over its 685 um edge. At 79 um it
 overflowed by 4,700 (fp1b), and its width was found with the placement
 check in runs of 99 to 119 um; the routing stage's global route of the
-109 um channel has no overflow (fp5).
+109 um channel has no overflow (fp5, route-m). It is 107.7 um since the
+column gap grew to 1.9 um.
 
 The SRAMs block Metal1 to Metal4, so signals cross a macro only on Metal5
 (horizontal), which also carries the SRAM power straps. The SRAM view blocks

@@ -44,10 +44,12 @@ set route_gap 50.0
 # so it holds the whole hypothesis and only the interface with association
 # leaves it. Hypothesis 1's channel opens onto the band and holds its state
 # store alone. The widths are derived in the specification.
-set channels {173.0 109.0}
-# The kit's DRC finds the NWells of two SRAMs standing back to back 0.615 um
-# apart too close (NW.b), and passes them at 0.62 um.
-set column_gap 0.62
+set channels {173.0 107.7}
+# The SRAM's NWell fills its outline, and the chip's deck takes the NWells of
+# two columns standing back to back as different nets, which need 1.8 um
+# (NW.b1, 264 markers at 0.62 um on route-m). Hypothesis 1's channel gives up
+# the 1.3 um, so that the east strip keeps its width.
+set column_gap 1.9
 set pairs [expr {[llength $srams] / 2}]
 set pair_columns $::env(NUM_HYP)
 set pair_rows [expr {$pairs / $pair_columns}]

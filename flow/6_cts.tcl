@@ -627,6 +627,22 @@ if {[llength $open_clocks] > 0} {
   exit 1
 }
 
+# leaf roots over the fanout limit
+# The tree builder hung 16 clusters on the root of one gated leaf net
+# (signoff-7). Such roots share their loads among buffers of their own, and
+# the balance that follows pads the other groups to match.
+source flow/fanout.tcl
+set split_roots 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    if {[split_fanout $net sg13g2_buf_8 "clkbuf_split_$split_roots"] > 0} {
+      incr split_roots
+    }
+  }
+}
+puts "clock roots split at the fanout limit: $split_roots"
+
 # tree buffers at their loads
 # The tree builder put 594 of its buffers over the SRAMs and blockages, and
 # the legalizer then moved them up to 420 um from their loads (route-f).

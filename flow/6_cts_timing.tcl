@@ -239,6 +239,32 @@ set_false_path -to [get_clocks host_fclk]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# signal nets over the fanout limit
+# repair_design leaves a net that a clock reaches, such as the spi command
+# register's asynchronous reset, with 29 loads on spi_csn's path (signoff-7).
+source flow/fanout.tcl
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    set count [split_fanout $net sg13g2_buf_4 "fanout_split_$split_index"]
+    if {$count > 0} {
+      puts "fanout split: [$net getName] into $count buffers"
+      incr split_index
+    }
+  }
+}
+detailed_placement -max_displacement {1000 500}
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.08

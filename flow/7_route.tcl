@@ -124,13 +124,6 @@ proc repair {args} {
   error "$args stopped by DPL-0036 ten times"
 }
 
-# The test controls are released here too, or their held constants hide the
-# slew of their trees from the repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-step_done "repair_design"
-
 # The forwarded clock's output checks read -5.5 ns in this two-corner
 # session, where host_fclk's latency mixes the corners (sign-off, one corner
 # at a time, read -0.17 ns on route-g), and setup and hold repair stopped on
@@ -138,77 +131,92 @@ step_done "repair_design"
 # session's repair and judged by sign-off and the port skew report.
 set_false_path -to [get_clocks host_fclk]
 
-repair repair_timing -setup -setup_margin 0.0
-step_done "setup repair"
+# repair rounds
+# The incremental route that follows a repair detours some nets around the
+# receiver. On route-m one inverter's net went 3.5 mm round it after the
+# repair (0.515 pF against 0.3 pF), and nothing repaired it. A second round
+# repairs on the new routes.
+for {set round 1} {$round <= 2} {incr round} {
+  # The test controls are released here too, or their held constants hide the
+  # slew of their trees from the repair. The margins cover the growth of the
+  # wires from global to detailed routing.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  step_done "repair_design"
 
-# rebuffer chains
-# repair_timing can string long chains of rebuffer cells on a side path and
-# then fail on it. Chains of five or more are taken out. remove_buffers with
-# an empty list would strip every buffer, the clock tree too.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} {
-    continue
-  }
-  set head 1
-  foreach input [$inst getITerms] {
-    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+  repair repair_timing -setup -setup_margin 0.0
+  step_done "setup repair"
+
+  # rebuffer chains
+  # repair_timing can string long chains of rebuffer cells on a side path and
+  # then fail on it. Chains of five or more are taken out. remove_buffers with
+  # an empty list would strip every buffer, the clock tree too.
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
       continue
     }
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
-        set head 0
+    set head 1
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
       }
-    }
-  }
-  if {!$head} {
-    continue
-  }
-  set chain [list [$inst getName]]
-  set current $inst
-  while 1 {
-    set loads {}
-    foreach output [$current getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        foreach iterm [[$output getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-          }
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set head 0
         }
       }
     }
-    if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
-      break
+    if {!$head} {
+      continue
     }
-    set current [lindex $loads 0]
-    lappend chain [$current getName]
+    set chain [list [$inst getName]]
+    set current $inst
+    while 1 {
+      set loads {}
+      foreach output [$current getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend loads [$iterm getInst]
+            }
+          }
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+        break
+      }
+      set current [lindex $loads 0]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 5} {
+      lappend chained {*}$chain
+    }
   }
-  if {[llength $chain] >= 5} {
-    lappend chained {*}$chain
+  puts "rebuffer cells in chains: [llength $chained]"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
   }
-}
-puts "rebuffer cells in chains: [llength $chained]"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
 
-# scan_en is released for hold repair, so that shift paths are mended too
-unset_case_analysis [get_ports scan_en]
-repair repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
-step_done "hold repair"
+  # scan_en is released for hold repair, so that shift paths are mended too
+  unset_case_analysis [get_ports scan_en]
+  repair repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports scan_en]
+  step_done "hold repair"
 
-global_route -start_incremental
-detailed_placement -max_displacement {1000 500}
-check_placement
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports/7_route_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-report_slack "after repair"
-puts "after repair: [buffer_counts]"
-write_db $results/7_groute.odb
-step_done "incremental routing"
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 500}
+  check_placement
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/7_route_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack "after repair round $round"
+  puts "after repair: [buffer_counts]"
+  write_db $results/7_groute.odb
+  step_done "incremental routing, round $round"
+}
 
 # antenna repair
 # An earlier repair here spent over ten minutes on one thread rerouting its
@@ -238,8 +246,49 @@ write_db $results/7_route.odb
 step_done "detailed routing"
 
 # antennas on the routed wires
-# A second round of diodes and routing stopped with DRT-0352 (congested
-# guides) after repair_antennas on this floorplan, so the nets that remain
-# are reported and left to sign-off.
+# The diodes of the global-route repair leave nets over the ratio once the
+# wires are drawn (58 on route-m). A round of diodes on the routed wires and
+# another router pass follows. An earlier round on a congested floorplan
+# stopped with DRT-0352, so the first routed database is kept, and taken
+# back when the round fails or leaves more router markers than it had.
+proc router_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
 set antenna_nets [check_antennas -report_file $reports/7_route_antennas.rpt]
-puts "antenna nets after detailed routing: $antenna_nets"
+set markers [router_markers $reports/7_route_drc.rpt]
+puts "antenna nets after detailed routing: $antenna_nets, router markers: $markers"
+if {$antenna_nets > 0} {
+  file copy -force $results/7_route.odb $results/7_route_first.odb
+  file copy -force $reports/7_route_drc.rpt $reports/7_route_drc_first.rpt
+  set failed [catch {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement
+    global_connect
+    detailed_route -output_drc $reports/7_route_drc.rpt \
+      -droute_end_iter $iterations -verbose 1
+  } message]
+  set repaired_markers [router_markers $reports/7_route_drc.rpt]
+  set repaired_nets [expr {$failed ? -1 : [check_antennas -report_file $reports/7_route_antennas_repaired.rpt]}]
+  puts "antenna round: failed $failed, antenna nets $repaired_nets, router markers $repaired_markers"
+  if {$failed || $repaired_markers > $markers} {
+    puts "antenna round not kept: $message"
+    file copy -force $results/7_route_first.odb $results/7_route.odb
+    file copy -force $reports/7_route_drc_first.rpt $reports/7_route_drc.rpt
+  } else {
+    write_db $results/7_route.odb
+    file copy -force $reports/7_route_antennas_repaired.rpt $reports/7_route_antennas.rpt
+  }
+  step_done "antenna round"
+}

@@ -377,7 +377,9 @@ proc host_port_place {} {
   # as much: route-g's window missed setup by 0.169 ns and held 0.252 ns of
   # hold at slow. Four of them (route-i) moved the edge about 0.11 ns a
   # buffer and put the early data 1.041 ns before it, outside the port skew
-  # report's 0.9 ns window, so three stand between the two.
+  # report's 0.9 ns window. Three put it 0.896 ns before the edge on route-j
+  # and 0.937 ns on route-m, with the late data 0.65 ns after it, so two
+  # stand nearer the centre of the window.
   foreach group $groups {
     if {[dict get $group port] ne "host_fclk"} {
       continue
@@ -386,7 +388,7 @@ proc host_port_place {} {
     set net [$pad getNet]
     lassign [host_port::centre [dict get $group test]] x y
     set reference [dict get $group test]
-    foreach index {0 1 2} {
+    foreach index {0 1} {
       set delay [host_port::buffer "host_fclk_delay_$index" sg13g2_buf_2 $x $y $reference]
       set output [odb::dbNet_create $block "host_fclk_delay_$index"]
       [$delay findITerm A] connect $net

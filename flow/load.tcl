@@ -27,3 +27,8 @@ utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
 set sdc_messages [utl::teeStringEnd]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's layer capacitance read 0.114 pF on a net that sign-off
+# extracted at 0.286 pF (route-m), mostly on Metal5, so the estimates take
+# layer values fitted to sign-off's extraction.
+source flow/layer_rc.tcl
