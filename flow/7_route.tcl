@@ -250,7 +250,8 @@ step_done "detailed routing"
 # wires are drawn (58 on route-m). A round of diodes on the routed wires and
 # another router pass follows. An earlier round on a congested floorplan
 # stopped with DRT-0352, so the first routed database is kept, and taken
-# back when the round fails or leaves more router markers than it had.
+# back when the round fails or leaves more router markers than it had. The
+# fill cells leave the diodes no room (DPL-0036), so they come out first.
 proc router_markers {file} {
   if {![file exists $file]} {
     return 0
@@ -273,7 +274,10 @@ if {$antenna_nets > 0} {
   file copy -force $results/7_route.odb $results/7_route_first.odb
   file copy -force $reports/7_route_drc.rpt $reports/7_route_drc_first.rpt
   set failed [catch {
+    remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    check_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement
     global_connect
     detailed_route -output_drc $reports/7_route_drc.rpt \

@@ -162,6 +162,11 @@ for number, name in metals.items():
         # spare, so that they reach into the gaps between routes; route-i left
         # one window of Metal2 at 22.25% with spaces of 0.5 and 0.6 um.
         sizes = [(4.0, 5.0), (2.0, 2.45), (1.0, 1.45)]
+        if name == "Metal5":
+            # metal5 gets a sparser pattern, with a wider pitch for the large
+            # cells and no 1 um cells, because route-m reached 61.20% against
+            # the 60% global maximum of M5.k with the pattern above.
+            sizes = [(4.0, 5.5), (2.0, 2.45)]
         patterns.append((name, {number: 0.0}, sizes, 0.45, 0.45, open_area - obstructed[number]))
     else:
         patterns.append((name, {number: 0.0}, [(8.0, 11.0), (5.0, 8.0)], 3.0, 3.0, open_area - obstructed[number]))
