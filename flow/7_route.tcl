@@ -80,6 +80,56 @@ check_placement
 global_connect
 step_done "macro diodes"
 
+# test_mode at the host port
+# The host port's DDR test multiplexers are dont_touch, and repair_design
+# stops (RSZ-3006) rather than buffer a net ahead of them, which the larger
+# fitted capacitance made it try. Their select pins get buffers of their
+# own, at most 7 loads each, on dont_touch nets, as in the ECO stage.
+set select_groups 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+    continue
+  }
+  set selects {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] && [[$iterm getMTerm] getName] eq "S"} {
+      lappend selects [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+  }
+  if {[llength $selects] == 0} {
+    continue
+  }
+  set selects [lsort -integer -index 0 $selects]
+  set groups [expr {([llength $selects] + 6) / 7}]
+  set size [expr {([llength $selects] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $selects [expr {$group * $size}] [expr {$group * $size + $size - 1}]]
+    set middle [lindex $members [expr {[llength $members] / 2}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] test_mode_select_buffer_$select_groups]
+    $buffer setLocation [expr {[lindex [[[lindex $middle 1] getInst] getLocation] 0] - 20000}] [lindex $middle 0]
+    $buffer setPlacementStatus PLACED
+    set select_net [odb::dbNet_create $block test_mode_select_$select_groups]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $select_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach member $members {
+      set iterm [lindex $member 1]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $select_net
+      [$iterm getInst] setDoNotTouch 1
+    }
+    $select_net setDoNotTouch 1
+    incr select_groups
+  }
+}
+puts "test_mode select buffers: $select_groups"
+detailed_placement -max_displacement {1000 500}
+check_placement
+global_connect
+
 # global routing
 # Metal2 and Metal3 keep some room for pin access in the rows. The channels
 # between the SRAMs have no other vertical tracks, so the margins stay small.
