@@ -297,8 +297,9 @@ step_done "detailed routing"
 
 # antennas on the routed wires
 # The diodes of the global-route repair leave nets over the ratio once the
-# wires are drawn (58 on route-m). A round of diodes on the routed wires and
-# another router pass follows. An earlier round on a congested floorplan
+# wires are drawn (58 on route-m). Up to three rounds of diodes on the routed
+# wires, each with another router pass, follow (route-m: 58 to 2 nets in one
+# round, 6 minutes, no marker). An earlier round on a congested floorplan
 # stopped with DRT-0352, so the first routed database is kept, and taken
 # back when the round fails or leaves more router markers than it had. The
 # fill cells leave the diodes no room (DPL-0036), so they come out first.
@@ -320,7 +321,7 @@ proc router_markers {file} {
 set antenna_nets [check_antennas -report_file $reports/7_route_antennas.rpt]
 set markers [router_markers $reports/7_route_drc.rpt]
 puts "antenna nets after detailed routing: $antenna_nets, router markers: $markers"
-if {$antenna_nets > 0} {
+for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   file copy -force $results/7_route.odb $results/7_route_first.odb
   file copy -force $reports/7_route_drc.rpt $reports/7_route_drc_first.rpt
   set failed [catch {
@@ -335,14 +336,17 @@ if {$antenna_nets > 0} {
   } message]
   set repaired_markers [router_markers $reports/7_route_drc.rpt]
   set repaired_nets [expr {$failed ? -1 : [check_antennas -report_file $reports/7_route_antennas_repaired.rpt]}]
-  puts "antenna round: failed $failed, antenna nets $repaired_nets, router markers $repaired_markers"
+  puts "antenna round $round: failed $failed, antenna nets $repaired_nets, router markers $repaired_markers"
   if {$failed || $repaired_markers > $markers} {
-    puts "antenna round not kept: $message"
+    puts "antenna round $round not kept: $message"
     file copy -force $results/7_route_first.odb $results/7_route.odb
     file copy -force $reports/7_route_drc_first.rpt $reports/7_route_drc.rpt
-  } else {
-    write_db $results/7_route.odb
-    file copy -force $reports/7_route_antennas_repaired.rpt $reports/7_route_antennas.rpt
+    step_done "antenna round $round"
+    break
   }
-  step_done "antenna round"
+  write_db $results/7_route.odb
+  file copy -force $reports/7_route_antennas_repaired.rpt $reports/7_route_antennas.rpt
+  set antenna_nets $repaired_nets
+  set markers $repaired_markers
+  step_done "antenna round $round"
 }
