@@ -110,10 +110,11 @@ route: $(FLOW_RESULTS)/7_route.odb
 $(FLOW_RESULTS)/7_route.odb: $(FLOW_RESULTS)/6_cts.odb $(FLOW_RESULTS)/route.inputs
 	$(FLOW_STAGE) 7_route
 
-# The ECO repair routes its changes incrementally, but on route-j's database
-# its antenna rounds left the router with more markers than before
-# (runs/eco-3.rst), so it is off by default; ECO_REPAIR=1 runs it.
-ECO_REPAIR ?= 0
+# The ECO repair mends the slew, capacitance, fanout, hold and antenna misses
+# that the extracted routed database shows and routes its changes
+# incrementally (on route-n's database: no router marker, antenna nets 1 to
+# 0); ECO_REPAIR=0 writes the routed database out as it is.
+ECO_REPAIR ?= 1
 export ECO_REPAIR
 final: $(FLOW_RESULTS)/final.odb
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/final.inputs

@@ -36,6 +36,11 @@ set sram_width [microns [$sram_master getHeight]]
 set sram_height [microns [$sram_master getWidth]]
 set keepout 30.0
 set pin_halo 5.0
+# The pin halo reaches 2 um past the SRAM's lower and upper edges: a cell in
+# the row under an SRAM's corner, inside the halo's columns, came 1.76 um
+# from the SRAM's NWell, a different net, where NW.b1 asks for 1.8 um (two
+# markers at x 1680 um in signoff-9, route-n).
+set corner_clearance 2.0
 set stack_gap 10.0
 set route_gap 50.0
 
@@ -165,12 +170,14 @@ foreach {left right} $srams {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($pair_y * $dbu)}]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
+    set halo_y0 [expr {[microns [$box yMin]] - $corner_clearance}]
+    set halo_y1 [expr {[microns [$box yMax]] + $corner_clearance}]
     if {$orient eq "R90"} {
-      create_blockage -region [list [microns [$box xMax]] [microns [$box yMin]] \
-        [expr {[microns [$box xMax]] + $pin_halo}] [microns [$box yMax]]]
+      create_blockage -region [list [microns [$box xMax]] $halo_y0 \
+        [expr {[microns [$box xMax]] + $pin_halo}] $halo_y1]
     } else {
-      create_blockage -region [list [expr {[microns [$box xMin]] - $pin_halo}] [microns [$box yMin]] \
-        [microns [$box xMin]] [microns [$box yMax]]]
+      create_blockage -region [list [expr {[microns [$box xMin]] - $pin_halo}] $halo_y0 \
+        [microns [$box xMin]] $halo_y1]
     }
   }
   set left_box [$left getBBox]

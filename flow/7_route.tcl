@@ -299,10 +299,14 @@ step_done "detailed routing"
 # The diodes of the global-route repair leave nets over the ratio once the
 # wires are drawn (58 on route-m). Up to three rounds of diodes on the routed
 # wires, each with another router pass, follow (route-m: 58 to 2 nets in one
-# round, 6 minutes, no marker). An earlier round on a congested floorplan
-# stopped with DRT-0352, so the first routed database is kept, and taken
-# back when the round fails or leaves more router markers than it had. The
-# fill cells leave the diodes no room (DPL-0036), so they come out first.
+# round, 6 minutes, no marker). The rounds insert diodes only, in one
+# iteration each: on route-n a second iteration put jumpers on two nets,
+# whose guides came out congested, and the router stopped with DRT-0352
+# ("Input route guides are congested"); diodes alone took the same
+# database from 67 nets to 1 with no marker in 7 minutes. The first routed
+# database is kept, and taken back when a round fails or leaves more
+# router markers than it had. The fill cells leave the diodes no room
+# (DPL-0036), so they come out first.
 proc router_markers {file} {
   if {![file exists $file]} {
     return 0
@@ -326,7 +330,7 @@ for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   file copy -force $reports/7_route_drc.rpt $reports/7_route_drc_first.rpt
   set failed [catch {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
     check_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement

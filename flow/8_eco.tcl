@@ -62,6 +62,70 @@ proc report_electrical {label} {
   puts "electrical $label: $counts"
 }
 
+# the next drive strength of each driver that a slew or capacitance
+# violation in the report names (at a load pin, its net's driver); pads,
+# macros, tie cells and dont_touch cells keep theirs
+proc upsize_violators {file} {
+  set drivers [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      # register names keep their bus brackets, which a pattern reads as
+      # a character class unless they are escaped
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq ""} {
+      puts "no pin for $name"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  close $channel
+  set upsized 0
+  dict for {name inst_cell} $drivers {
+    set inst [sta::sta_to_db_inst $inst_cell]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+        || [[$inst getMaster] isPad]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master] || ![regexp {^(.*_)(\d+)$} $master match base size]} {
+      continue
+    }
+    foreach bigger {2 4 8 16} {
+      if {$bigger <= $size} {
+        continue
+      }
+      set lib_cell [get_lib_cells -quiet */$base$bigger]
+      set usable [expr {$lib_cell ne "" && [[ord::get_db] findMaster $base$bigger] ne "NULL"}]
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $base$bigger]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        replace_cell $inst_cell [lindex $lib_cell 0]
+        puts "upsized $name: $master to $base$bigger"
+        incr upsized
+        break
+      }
+    }
+  }
+  puts "drivers upsized on extracted violations: $upsized"
+}
+
 # netlist names
 # Verilog keeps nets and instances in one name space, so a net that shares
 # its name with an instance makes the written netlist illegal. Such a net
@@ -217,6 +281,7 @@ if {$repair} {
   }
   report_slack "before repair"
   report_electrical "before repair"
+  file copy -force $reports/8_eco_electrical.rpt $reports/8_eco_electrical_extracted.rpt
   puts "antenna nets before repair: [check_antennas]"
   step_done "extraction"
 
@@ -267,8 +332,105 @@ if {$repair} {
   }
   puts "test_mode select pins: [llength $selects] behind $groups buffers"
 
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved [dict create]
+
+  # clock pads' input nets
+  # spi_sclk and spi_csn reach their clock multiplexers and the armed flop
+  # through long wires from the pads' p2c pins, which the timer takes as
+  # clock nets and repair_design leaves (533 and 550 fF against the pads'
+  # 512 fF at slow on route-n). Each gets a buffer beside its pad.
+  foreach {pad name} {u_pad_spi_sclk spi_sclk u_pad_spi_csn spi_csn} {
+    set iterm [[$block findInst $pad] findITerm p2c]
+    set box [$iterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${name}_pad_buffer -net_name ${name}_pad_buffered
+  }
+
+  # tie cells beside their macro pins
+  # A tie cell that the placer left away from the SRAM pin that it holds
+  # drives a long wire (B_BM[14] of one SRAM: 0.90 ns against 0.476 ns at
+  # typical on route-n, from a tiehi 0.5 mm away). Ties more than 200 um
+  # from their pin move beside it (at 50 um there were 1,927 of them).
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set target ""
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set target [$iterm getBBox]
+        set load $iterm
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set macro [[$load getInst] getBBox]
+    set tx [expr {([$target xMin] + [$target xMax]) / 2}]
+    if {[$target yMin] - [$macro yMin] < [$macro yMax] - [$target yMax]} {
+      set ty [expr {[$macro yMin] - 2 * $dbu}]
+    } else {
+      set ty [expr {[$macro yMax] + 2 * $dbu}]
+    }
+    if {abs($tx - $x) + abs($ty - $y) > 200 * $dbu} {
+      $inst setLocation $tx $ty
+      dict set moved [$inst getName] 1
+    }
+  }
+  puts "tie cells moved beside their macro pins: [dict size $moved]"
+
+  # pad outputs behind a clock
+  # spi_miso is the AND of the MISO register and shift_rst_n, which spi_csn's
+  # clock reaches, so the timer takes the pad's net for a clock net, and
+  # repair_design left it (4.22 ns at the pad's c2p at slow on route-n, from
+  # an and2_1 2.3 mm away). For the repair only, the clocks stop at the
+  # inputs of that gate. Sign-off times the path as the SDC gives it. The
+  # host port's pads are left alone: their clock-as-data multiplexers carry
+  # the forwarded clock and are dont_touch.
+  foreach inst [list [$block findInst u_pad_spi_miso]] {
+    set c2p [$inst findITerm c2p]
+    set driver [get_pins -of_objects [get_nets [[$c2p getNet] getName]] -filter "direction == output"]
+    foreach driver_pin $driver {
+      set inputs [get_pins -of_objects [get_cells -of_objects $driver_pin] -filter "direction == input"]
+      set_sense -type clock -stop_propagation $inputs
+      foreach input $inputs {
+        puts "clock stopped for the repair at [get_full_name $input]"
+      }
+    }
+  }
+
+  # drivers over their limits on the extracted wires
+  # The resizer's estimate below is shorter than the router's wires on
+  # detoured nets (a write data register of a Kalman pipe: 526 fF extracted
+  # against its 300 fF limit, which the placement estimate does not show),
+  # so each driver that the extracted parasitics put over a slew or
+  # capacitance limit first takes the next drive strength of its cell.
+  upsize_violators $reports/8_eco_electrical_extracted.rpt
+
+  # The resizer reads no SPEF (EST-0027), so it works from the global
+  # routes of the incremental router where it has them, else from the
+  # placement, with the layer values fitted to sign-off's extraction.
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "estimate from global routes failed ($message), from the placement"
+    estimate_parasitics -placement
+  }
   release_test_inputs
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   hold_test_inputs
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
@@ -284,7 +446,8 @@ if {$repair} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $moved $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -318,10 +481,12 @@ if {$repair} {
 
   # antenna repair
   # On routed wires the repair inserts diodes beside the gates, keeps every
-  # other cell in place and reroutes only the repaired nets.
+  # other cell in place and reroutes only the repaired nets. Jumpers are
+  # left out: on route-n their guides came out congested and the router
+  # stopped (DRT-0352).
   set antenna_nets [check_antennas]
   for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -allow_congestion
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
     check_placement
     puts "antenna round $round, nets without wires: [llength [unrouted_nets]]"
     route
