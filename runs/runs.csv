@@ -64,3 +64,5 @@ eco-l,2026-12-24,5cd4550,ECO,-1.95,,0.05,,23,,ECO_REPAIR=1 on route-l: antenna n
 route-m,2026-12-24,5cd4550,detailed route,-0.51,,,16,0,,repeaters left in place; trunk rule on Metal4 and Metal5; 22.8 min of detailed routing; 58 antenna nets
 signoff-7,2026-12-24,5cd4550,whole sign-off,-1.379,,-0.069,,294,619674,make signoff with --record: SIGNOFF FAIL on the stale lvs pending row; 22 pass; 0 router markers; LVS clean; 58 antenna nets; IR 0.988 %
 signoff-8,2026-12-24,cc8d87a,whole sign-off,-1.379,,-0.069,,294,619674,plain run on route-m with pending rows at signoff-7's figures: SIGNOFF OPEN (24 pass; open routing antenna drc slack clocks electrical)
+route-n,2026-12-24,bd286c0,detailed route,0.64,,0.03,0,0,625456,empty build folder; fitted layer RC; antenna round stopped by DRT-0352 after jumpers; 67 antenna nets; final stage with ECO_REPAIR=0
+signoff-9,2026-12-24,bd286c0,whole sign-off,0.001,,0.011,,31,625456,make signoff with --record: SIGNOFF FAIL only on the stale slack and clocks pending rows; 23 pass; open routing antenna drc electrical; own clock latency fails on the host DDR leaves (0.084 ns)
