@@ -126,6 +126,117 @@ proc upsize_violators {file} {
   puts "drivers upsized on extracted violations: $upsized"
 }
 
+# host clock leaves
+# The DDR cells of the host port must see host_clk within 50 ps of each
+# other (own clock latency check). The tree is built with equal planned
+# wire to every leaf, but the routes of some branches come out longer
+# (route-n: 1.649 to 1.732 ns at slow, in groups of the cluster buffers).
+# On the extracted wires, the latest leaf buffer or its cluster buffer takes
+# the next larger size, or the earliest leaf or its cluster the next smaller
+# one, one at a time, while that narrows the spread of the late arrivals at
+# the DDR cells' clock pins at slow.
+proc leaf_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match host_clock_leaf_buffer_* $name]} {
+      continue
+    }
+    set values {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend values [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $values] > 0} {
+      dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $arrivals
+}
+
+proc arrival_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# the spread, and a millisecond-sized count of the leaves within 3 ps of
+# either end, so that the first of two tied leaves may move
+proc arrival_score {arrivals} {
+  set values [dict values $arrivals]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set ends 0
+  foreach value $values {
+    if {$value < $low + 0.003 || $value > $high - 0.003} {
+      incr ends
+    }
+  }
+  return [expr {$high - $low + 0.001 * $ends}]
+}
+
+# The tree's buffers are dont_touch, which is lifted for the swap only.
+proc swap_leaf {inst sta_cell master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $sta_cell [lindex [get_lib_cells */$master] 0]
+  $inst setDoNotTouch $held
+}
+
+proc tune_host_leaves {} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set arrivals [leaf_arrivals]
+  if {[dict size $arrivals] == 0} {
+    puts "host clock leaves: none found"
+    return
+  }
+  set spread [arrival_spread $arrivals]
+  set score [arrival_score $arrivals]
+  puts [format "host clock leaves: %d, spread %.3f ns at slow before tuning" [dict size $arrivals] $spread]
+  for {set step 0} {$step < 30 && $spread > 0.02} {incr step} {
+    set ordered [lsort -real -stride 2 -index 1 $arrivals]
+    set moves {}
+    foreach {leaf direction} [list [lindex $ordered end-1] 1 [lindex $ordered 0] -1] {
+      lappend moves [list $leaf $direction]
+      # the cluster buffer ahead of the leaf moves its whole group
+      set driver [[[[$::block findInst $leaf] findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match host_clock_cluster_buffer_* [[$driver getInst] getName]]} {
+        lappend moves [list [[$driver getInst] getName] $direction]
+      }
+    }
+    set best ""
+    foreach move $moves {
+      lassign $move name direction
+      set inst [$::block findInst $name]
+      set master [[$inst getMaster] getName]
+      set index [expr {[lsearch -exact $sizes $master] + $direction}]
+      if {[lsearch -exact $sizes $master] < 0 || $index < 0 || $index >= [llength $sizes]} {
+        continue
+      }
+      set sta_cell [get_cells $name]
+      swap_leaf $inst $sta_cell [lindex $sizes $index]
+      set trial_arrivals [leaf_arrivals]
+      set trial [arrival_score $trial_arrivals]
+      swap_leaf $inst $sta_cell $master
+      if {$trial < $score - 0.0005 && [arrival_spread $trial_arrivals] <= $spread
+          && ($best eq "" || $trial < [lindex $best 2])} {
+        set best [list $sta_cell [lindex $sizes $index] $trial $name $master]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best sta_cell master trial name old
+    swap_leaf [$::block findInst $name] $sta_cell $master
+    set arrivals [leaf_arrivals]
+    set spread [arrival_spread $arrivals]
+    set score [arrival_score $arrivals]
+    puts [format "host clock buffer %s: %s to %s, spread %.3f ns" $name $old $master $spread]
+  }
+  puts [format "host clock leaves: spread %.3f ns at slow after tuning" $spread]
+}
+
 # netlist names
 # Verilog keeps nets and instances in one name space, so a net that shares
 # its name with an instance makes the written netlist illegal. Such a net
@@ -381,12 +492,15 @@ if {$repair} {
     }
     lassign [$inst getLocation] x y
     set macro [[$load getInst] getBBox]
-    set tx [expr {([$target xMin] + [$target xMax]) / 2}]
-    if {[$target yMin] - [$macro yMin] < [$macro yMax] - [$target yMax]} {
-      set ty [expr {[$macro yMin] - 2 * $dbu}]
-    } else {
-      set ty [expr {[$macro yMax] + 2 * $dbu}]
-    }
+    set px [expr {([$target xMin] + [$target xMax]) / 2}]
+    set py [expr {([$target yMin] + [$target yMax]) / 2}]
+    # just outside the macro edge that holds the pin, past its halo
+    set clearance [expr {round(7.0 * $dbu)}]
+    set edges [list [expr {$px - [$macro xMin]}] [list [expr {[$macro xMin] - $clearance}] $py] \
+      [expr {[$macro xMax] - $px}] [list [expr {[$macro xMax] + $clearance}] $py] \
+      [expr {$py - [$macro yMin]}] [list $px [expr {[$macro yMin] - $clearance}]] \
+      [expr {[$macro yMax] - $py}] [list $px [expr {[$macro yMax] + $clearance}]]]
+    lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] tx ty
     if {abs($tx - $x) + abs($ty - $y) > 200 * $dbu} {
       $inst setLocation $tx $ty
       dict set moved [$inst getName] 1
@@ -413,6 +527,8 @@ if {$repair} {
       }
     }
   }
+
+  tune_host_leaves
 
   # drivers over their limits on the extracted wires
   # The resizer's estimate below is shorter than the router's wires on
