@@ -62,6 +62,30 @@ proc report_electrical {label} {
   puts "electrical $label: $counts"
 }
 
+# a buffer beside a macro input pin, just outside the edge that holds it,
+# driving that pin alone
+set macro_buffered [dict create]
+set macro_buffers 0
+proc buffer_macro_pin {iterm pin net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set clearance [expr {round(7.0 * $dbu)}]
+  set edges [list [expr {$px - [$macro xMin]}] [list [expr {[$macro xMin] - $clearance}] $py] \
+    [expr {[$macro xMax] - $px}] [list [expr {[$macro xMax] + $clearance}] $py] \
+    [expr {$py - [$macro yMin]}] [list $px [expr {[$macro yMin] - $clearance}]] \
+    [expr {[$macro yMax] - $py}] [list $px [expr {[$macro yMax] + $clearance}]]]
+  lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] x y
+  set name macro_pin_buffer_$::macro_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "buffered [get_full_name $pin] by $name"
+  incr ::macro_buffers
+}
+
 # the next drive strength of each driver that a slew or capacitance
 # violation in the report names (at a load pin, its net's driver); pads,
 # macros, tie cells and dont_touch cells keep theirs
@@ -85,6 +109,18 @@ proc upsize_violators {file} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
+      continue
+    }
+    # An SRAM input that a long wire reaches takes a buffer of its own
+    # beside its edge; the tie cells have moved beside their pins already.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+          && ![dict exists $::macro_buffered [get_full_name $pin]]} {
+        dict set ::macro_buffered [get_full_name $pin] 1
+        buffer_macro_pin $iterm $pin $net
+      }
       continue
     }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -465,8 +501,10 @@ if {$repair} {
   # tie cells beside their macro pins
   # A tie cell that the placer left away from the SRAM pin that it holds
   # drives a long wire (B_BM[14] of one SRAM: 0.90 ns against 0.476 ns at
-  # typical on route-n, from a tiehi 0.5 mm away). Ties more than 200 um
-  # from their pin move beside it (at 50 um there were 1,927 of them).
+  # typical on route-n, from a tiehi 0.5 mm away). Ties more than 50 um
+  # from their pin move beside it: at 200 um, 980 moved on route-n's routed
+  # database, and a tie nearer than that still gave 0.52 ns against 0.38
+  # at fast.
   foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
       continue
@@ -501,7 +539,7 @@ if {$repair} {
       [expr {$py - [$macro yMin]}] [list $px [expr {[$macro yMin] - $clearance}]] \
       [expr {[$macro yMax] - $py}] [list $px [expr {[$macro yMax] + $clearance}]]]
     lassign [lindex [lsort -integer -stride 2 -index 0 $edges] 1] tx ty
-    if {abs($tx - $x) + abs($ty - $y) > 200 * $dbu} {
+    if {abs($tx - $x) + abs($ty - $y) > 50 * $dbu} {
       $inst setLocation $tx $ty
       dict set moved [$inst getName] 1
     }
@@ -551,6 +589,32 @@ if {$repair} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
+
+  # signal nets still over the fanout limit after the repair (a fanout
+  # buffer of the resizer with 13 loads in a trial on route-n) share their
+  # loads among buffers, as at the tree stage
+  source flow/fanout.tcl
+  set split_index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"
+        || [llength [$net getITerms]] <= 9} {
+      continue
+    }
+    set loads 0
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+        set clocked 1
+      }
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {!$clocked && $loads > 8 && [split_fanout $net sg13g2_buf_4 "eco_fanout_split_$split_index"] > 0} {
+      puts "fanout split: [$net getName]"
+      incr split_index
+    }
+  }
   report_slack "after repair, before routing"
   report_electrical "after repair, before routing"
   step_done "repair"
