@@ -62,7 +62,7 @@ INPUTS_place = flow/5_place.tcl flow/layer_rc.tcl flow/fences.tcl flow/route_obs
 INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl flow/6_cts_test.tcl flow/host_port.tcl flow/fanout.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 INPUTS_route = flow/7_route.tcl flow/route_obstructions.tcl
-INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl
+INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl flow/guides.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
 # The netlist is replaced only when its content changes, and a stamp marks

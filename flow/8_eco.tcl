@@ -366,6 +366,7 @@ proc def_wiring {file} {
 # (DRT-1231). That net's wire is then removed too and the router runs again.
 set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 8}]
 set rerouted [dict create]
+source flow/guides.tcl
 proc route {} {
   for {set attempt 0} {$attempt < 5} {incr attempt} {
     set names [unrouted_nets]
@@ -373,6 +374,7 @@ proc route {} {
       dict set ::rerouted $name 1
     }
     puts "nets to route: [llength $names]"
+    clear_guide_congestion $::block
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::reports/8_eco_drc.rpt \
@@ -622,9 +624,19 @@ if {$repair} {
   # legalisation
   # Only new and resized cells may move. The others are locked for
   # detailed_placement and placed again afterwards.
+  # Resized cells that the host port fixed (FIRM), such as the tuned clock
+  # leaves, may move too (a wider leaf buffer of host_fclk stood outside its
+  # row on route-o), and are fixed again after.
   set locked {}
+  set firm {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $masters $name]
+        && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+      continue
+    }
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
         && [dict get $masters $name] eq [[$inst getMaster] getName]
         && ![dict exists $moved $name]} {
@@ -635,6 +647,9 @@ if {$repair} {
   detailed_placement -max_displacement {1000 500}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
   check_placement
 
