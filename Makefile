@@ -61,7 +61,7 @@ INPUTS_pdn = flow/4_pdn.tcl
 INPUTS_place = flow/5_place.tcl flow/layer_rc.tcl flow/fences.tcl flow/route_obstructions.tcl flow/scan_stitch.tcl flow/host_port.tcl constraints/func.sdc
 INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl flow/6_cts_test.tcl flow/host_port.tcl flow/fanout.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
-INPUTS_route = flow/7_route.tcl flow/route_obstructions.tcl
+INPUTS_route = flow/7_route.tcl flow/route_obstructions.tcl flow/guides.tcl
 INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl flow/guides.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 

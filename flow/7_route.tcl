@@ -303,10 +303,14 @@ step_done "detailed routing"
 # iteration each: on route-n a second iteration put jumpers on two nets,
 # whose guides came out congested, and the router stopped with DRT-0352
 # ("Input route guides are congested"); diodes alone took the same
-# database from 67 nets to 1 with no marker in 7 minutes. The first routed
+# database from 67 nets to 1 with no marker in 7 minutes. On route-o a round
+# of diodes alone, rerouting 91 nets, left congested guides too, so flagged
+# guides are written again unflagged before the router pass
+# (flow/guides.tcl), and its markers decide the round. The first routed
 # database is kept, and taken back when a round fails or leaves more
 # router markers than it had. The fill cells leave the diodes no room
 # (DPL-0036), so they come out first.
+source flow/guides.tcl
 proc router_markers {file} {
   if {![file exists $file]} {
     return 0
@@ -335,6 +339,7 @@ for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement
     global_connect
+    clear_guide_congestion $block
     detailed_route -output_drc $reports/7_route_drc.rpt \
       -droute_end_iter $iterations -verbose 1
   } message]
