@@ -90,6 +90,7 @@ proc buffer_macro_pin {iterm pin net} {
 # violation in the report names (at a load pin, its net's driver); pads,
 # macros, tie cells and dont_touch cells keep theirs
 proc upsize_violators {file} {
+  set first_buffer $::macro_buffers
   set drivers [dict create]
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -160,6 +161,7 @@ proc upsize_violators {file} {
     }
   }
   puts "drivers upsized on extracted violations: $upsized"
+  return [expr {$upsized + $::macro_buffers - $first_buffer}]
 }
 
 # host clock leaves
@@ -358,6 +360,73 @@ proc def_wiring {file} {
   }
   close $channel
   return $wiring
+}
+
+# parasitics of the routed nets
+# Extraction in this session would drop the router's patches from the
+# database that is written out, so the routed database is extracted by a
+# second OpenROAD and its SPEF is read back.
+proc extract_routed {name} {
+  write_db $::results/$name.odb
+  set ::env(EXTRACT_DB) $::results/$name.odb
+  set ::env(EXTRACT_SPEF) $::results/$name.spef
+  exec openroad -threads [thread_count] -exit -no_init -no_splash \
+    flow/extract_spef.tcl >@ stdout 2>@ stderr
+  file delete $::results/$name.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/$name.spef
+  }
+}
+
+# legalisation of new, resized and moved cells
+proc legalize {masters moved} {
+  # legalisation
+  # Only new and resized cells may move. The others are locked for
+  # detailed_placement and placed again afterwards.
+  # Resized cells that the host port fixed (FIRM), such as the tuned clock
+  # leaves, may move too (a wider leaf buffer of host_fclk stood outside its
+  # row on route-o), and are fixed again after.
+  set locked {}
+  set firm {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $masters $name]
+        && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $moved $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 500}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement
+}
+
+# A net whose pins changed or moved and still has a wire loses it here.
+proc unroute_changed {pins_before} {
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    incr changed
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $changed
 }
 
 # detailed routing of the nets without wires
@@ -621,53 +690,13 @@ if {$repair} {
   report_electrical "after repair, before routing"
   step_done "repair"
 
-  # legalisation
-  # Only new and resized cells may move. The others are locked for
-  # detailed_placement and placed again afterwards.
-  # Resized cells that the host port fixed (FIRM), such as the tuned clock
-  # leaves, may move too (a wider leaf buffer of host_fclk stood outside its
-  # row on route-o), and are fixed again after.
-  set locked {}
-  set firm {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $masters $name]
-        && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend firm $inst
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && ![dict exists $moved $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {1000 500}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $firm {
-    $inst setPlacementStatus FIRM
-  }
+  legalize $masters $moved
   check_placement
 
   global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $reports/8_eco_congestion.rpt
 
-  # A net whose pins changed or moved and still has a wire loses it here.
-  set changed 0
-  dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-      continue
-    }
-    incr changed
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set changed [unroute_changed $pins_before]
   puts "nets with changed pins: $changed, nets without wires: [llength [unrouted_nets]]"
   step_done "incremental global routing"
 
@@ -689,6 +718,41 @@ if {$repair} {
     step_done "antenna repair $round"
   }
   puts "antenna nets after repair: $antenna_nets"
+
+  # second pass
+  # The first pass's routes leave a few pins just over a limit (route-o:
+  # slew of 2.508 to 2.517 ns on 8 pins against 2.507, and three register
+  # outputs at 307 to 319 fF against 300, at slow). The routed result is
+  # extracted again, each driver that it puts over a slew or capacitance
+  # limit takes the next drive strength (an SRAM input its own buffer), and
+  # only the nets of the changed cells are routed again.
+  extract_routed 8_eco_second
+  report_electrical "after the first pass"
+  file copy -force $reports/8_eco_electrical.rpt $reports/8_eco_electrical_second.rpt
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  if {[upsize_violators $reports/8_eco_electrical_second.rpt] > 0} {
+    legalize $masters [dict create]
+    global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $reports/8_eco_congestion_second.rpt
+    puts "second pass, nets with changed pins: [unroute_changed $pins_before]"
+    route
+    set antenna_nets [check_antennas -report_file $reports/8_eco_antennas.rpt]
+    if {$antenna_nets > 0} {
+      repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
+      check_placement
+      route
+      set antenna_nets [check_antennas -report_file $reports/8_eco_antennas.rpt]
+    }
+    puts "antenna nets after the second pass: $antenna_nets"
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
+  step_done "second pass"
 
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement
