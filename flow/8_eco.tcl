@@ -362,20 +362,28 @@ proc def_wiring {file} {
   return $wiring
 }
 
+# each corner's extraction of a database, by a second OpenROAD, with
+# sign-off's capacitance factors (flow/extract_spef.tcl), read back
+proc extract_corners {odb prefix} {
+  set ::env(EXTRACT_DB) $odb
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set ::env(EXTRACT_SPEF) ${prefix}_$corner.spef
+    set ::env(EXTRACT_FACTOR) $factor
+    exec openroad -threads [thread_count] -exit -no_init -no_splash \
+      flow/extract_spef.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  unset ::env(EXTRACT_FACTOR)
+}
+
 # parasitics of the routed nets
 # Extraction in this session would drop the router's patches from the
 # database that is written out, so the routed database is extracted by a
 # second OpenROAD and its SPEF is read back.
 proc extract_routed {name} {
   write_db $::results/$name.odb
-  set ::env(EXTRACT_DB) $::results/$name.odb
-  set ::env(EXTRACT_SPEF) $::results/$name.spef
-  exec openroad -threads [thread_count] -exit -no_init -no_splash \
-    flow/extract_spef.tcl >@ stdout 2>@ stderr
+  extract_corners $::results/$name.odb $::results/$name
   file delete $::results/$name.odb
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results/$name.spef
-  }
 }
 
 # legalisation of new, resized and moved cells
@@ -489,14 +497,8 @@ if {$repair} {
   # second OpenROAD and its SPEF is read back. The resizer then works from
   # the extracted nets, and from no wire at all on the nets it adds.
   write_db $results/8_eco_input.odb
-  set ::env(EXTRACT_DB) $results/8_eco_input.odb
-  set ::env(EXTRACT_SPEF) $results/7_route.spef
-  exec openroad -threads [thread_count] -exit -no_init -no_splash \
-    flow/extract_spef.tcl >@ stdout 2>@ stderr
+  extract_corners $results/8_eco_input.odb $results/7_route
   file delete $results/8_eco_input.odb
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/7_route.spef
-  }
   report_slack "before repair"
   report_electrical "before repair"
   file copy -force $reports/8_eco_electrical.rpt $reports/8_eco_electrical_extracted.rpt
