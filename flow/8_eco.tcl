@@ -180,38 +180,69 @@ proc leaf_arrivals {} {
     if {![string match host_clock_leaf_buffer_* $name]} {
       continue
     }
-    set values {}
+    set rises {}
+    set falls {}
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lappend values [get_property $pin arrival_max_rise]
+        lappend rises [get_property $pin arrival_max_rise]
+        if {[[$iterm getMTerm] getName] eq "S"} {
+          lappend falls [get_property $pin arrival_max_fall]
+        }
       }
     }
-    if {[llength $values] > 0} {
-      dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {[llength $rises] > 0} {
+      dict set arrivals $name rise [expr {[tcl::mathop::+ {*}$rises] / [llength $rises]}]
+    }
+    if {[llength $falls] > 0} {
+      dict set arrivals $name fall [expr {[tcl::mathop::+ {*}$falls] / [llength $falls]}]
     }
   }
   return $arrivals
 }
 
+# the values of one edge over the leaves
+proc edge_values {arrivals edge} {
+  set values {}
+  dict for {name edges} $arrivals {
+    if {[dict exists $edges $edge]} {
+      lappend values [dict get $edges $edge]
+    }
+  }
+  return $values
+}
+
+# the larger spread of the two edges: the rising edge at every sink, the
+# falling edge at the selects of the edge multiplexers
 proc arrival_spread {arrivals} {
-  set values [dict values $arrivals]
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  set spread 0.0
+  foreach edge {rise fall} {
+    set values [edge_values $arrivals $edge]
+    if {[llength $values] > 1} {
+      set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+    }
+  }
+  return $spread
 }
 
 # the spread, and a millisecond-sized count of the leaves within 3 ps of
-# either end, so that the first of two tied leaves may move
+# either end on either edge, so that the first of two tied leaves may move
 proc arrival_score {arrivals} {
-  set values [dict values $arrivals]
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
   set ends 0
-  foreach value $values {
-    if {$value < $low + 0.003 || $value > $high - 0.003} {
-      incr ends
+  foreach edge {rise fall} {
+    set values [edge_values $arrivals $edge]
+    if {[llength $values] < 2} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    foreach value $values {
+      if {$value < $low + 0.003 || $value > $high - 0.003} {
+        incr ends
+      }
     }
   }
-  return [expr {$high - $low + 0.001 * $ends}]
+  return [expr {[arrival_spread $arrivals] + 0.001 * $ends}]
 }
 
 # The tree's buffers are dont_touch, which is lifted for the swap only.
@@ -233,7 +264,26 @@ proc tune_host_leaves {} {
   set score [arrival_score $arrivals]
   puts [format "host clock leaves: %d, spread %.3f ns at slow before tuning" [dict size $arrivals] $spread]
   for {set step 0} {$step < 30 && $spread > 0.02} {incr step} {
-    set ordered [lsort -real -stride 2 -index 1 $arrivals]
+    # the leaves at both ends of the edge with the larger spread
+    set worst_edge rise
+    set worst -1.0
+    foreach edge {rise fall} {
+      set values [edge_values $arrivals $edge]
+      if {[llength $values] > 1} {
+        set edge_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$edge_spread > $worst} {
+          set worst $edge_spread
+          set worst_edge $edge
+        }
+      }
+    }
+    set pairs {}
+    dict for {name edges} $arrivals {
+      if {[dict exists $edges $worst_edge]} {
+        lappend pairs $name [dict get $edges $worst_edge]
+      }
+    }
+    set ordered [lsort -real -stride 2 -index 1 $pairs]
     set moves {}
     foreach {leaf direction} [list [lindex $ordered end-1] 1 [lindex $ordered 0] -1] {
       lappend moves [list $leaf $direction]
