@@ -66,3 +66,5 @@ signoff-7,2026-12-24,5cd4550,whole sign-off,-1.379,,-0.069,,294,619674,make sign
 signoff-8,2026-12-24,cc8d87a,whole sign-off,-1.379,,-0.069,,294,619674,plain run on route-m with pending rows at signoff-7's figures: SIGNOFF OPEN (24 pass; open routing antenna drc slack clocks electrical)
 route-n,2026-12-24,bd286c0,detailed route,0.64,,0.03,0,0,625456,empty build folder; fitted layer RC; antenna round stopped by DRT-0352 after jumpers; 67 antenna nets; final stage with ECO_REPAIR=0
 signoff-9,2026-12-24,bd286c0,whole sign-off,0.001,,0.011,,31,625456,make signoff with --record: SIGNOFF FAIL only on the stale slack and clocks pending rows; 23 pass; open routing antenna drc electrical; own clock latency fails on the host DDR leaves (0.084 ns)
+route-o,2026-12-24,a334e8b+45f9405,final (ECO),0.76,,0.06,49,0,630475,empty build folder; routing stage from a334e8b (antenna round DRT-0352 again); ECO stage of 45f9405: 2047 ties moved; antenna 91 to 0; 0 markers; 658 untouched nets redrawn
+signoff-10,2026-12-24,45f9405,whole sign-off,0.110,,0.020,,29,630475,make signoff with --record: SIGNOFF FAIL on electrical (8 slews 2.508-2.517 ns against 2.507; 3 register outputs 307-319 fF) besides the host_data tool rows; 26 pass; antenna and NW.b1 pass; own clock latency 0.051/0.056 ns on the DDR leaves
