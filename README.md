@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![routed layout of route-m](runs/routed.png)
+![routed layout of route-o](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for chip integration, the
@@ -21,50 +21,46 @@ them are in `doc/design_review.rst`.
 
 **The design is not signed off.** Release 1.0 is route-j (commit f868eba,
 records in `runs/route-j.rst` and `runs/signoff-5.rst`). Release 1.1 is not
-declared. Its floorplan (hypothesis 0 whole in a 173 um channel, hypothesis
-1's state store in a 109 um channel, fence regions per hypothesis) passes
-the gate before detailed routing with no global routing overflow and
-+1.175 ns of placed setup slack (`runs/floorplan-1.1.rst`). Its routed
-database route-m (commit 5cd4550, `runs/route-m.rst`) has no router marker
-and passes LVS, the clock latency check and IR drop. Its sign-off, signoff-7
-(`make signoff SIGNOFF_FLAGS=--record`, which wrote `runs/signoff.csv`),
-ends in SIGNOFF FAIL on the stale LVS pending row alone, with 22 checks
-passing; with the pending rows brought to its figures, the plain run on the
-same database (signoff-8) gives SIGNOFF OPEN with 24 checks passing. Open in `signoff/pending`, each
-with its figure and cause: the pad nets' joints on TopMetal2 (a 'tool:'
-row), antenna (58 nets), drc (NWell spacing at the seam between the
-hypotheses' SRAM columns, and density windows over the receiver's black box
-as 'tool:' rows), slack (func setup -1.379 ns, test-mode hold -0.069 ns),
-clocks (port register skew 1.634 ns), electrical, and of the project's own
-checks the host port skew, Metal5 density, the ECO stage and the bond map.
-route-m was built in a build folder that started from the scan-replaced
-netlist, not from an empty checkout. The table gives route-m and signoff-7
-unless it names another run.
+declared: its sign-off does not pass. The latest complete run is route-o
+(`runs/route-o.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone with an empty build folder, synthesis to routing from commit a334e8b
+and the final stage, GDS and sign-off from 45f9405, which differs from
+a334e8b only in the final stage. Its sign-off, signoff-10, ends in SIGNOFF
+FAIL with 26 checks passing: slack, clocks, antenna, LVS, IR, power and
+the sdc checks pass; routing and drc are open on 'tool:' rows only (the
+pad nets' joints on TopMetal2 and the density windows over the receiver's
+black box); electrical fails on 8 slews of 2.508 to 2.517 ns against 2.507
+and three register outputs at 307 to 319 fF against 300 at slow, besides
+the host_data ports' capacitance, a 'tool:' row. It wrote
+`runs/signoff.csv`. Of the project's own checks, only the clock latency
+check fails (host DDR leaves 0.051 and 0.056 ns apart against 0.05). The
+table gives route-o and signoff-10 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-7, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-7 |
-| FIFO peak occupancy | within 64 | 55 | signoff-7 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-7, `runs/mutants.rst` |
-| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-7 |
-| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-7 |
-| Utilization | 52% of the free core | 52.0% routed (1.191 mm2 free core) | route-m |
-| Global routing before detailed routing | no overflow | 0 (placement check), 16 after the routing stage's repair | route-m |
-| Setup, slow, 5% OCV, every mode | met | func -1.379 ns (47 endpoints); test modes met | signoff-7 |
-| Hold, fast and slow | met | func met; shift and capture -0.069 ns (`spi_mosi`), -0.046 ns at fast | signoff-7 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.265 ns late, rx_clk 1.041 ns | route-m |
-| Clock skew | 0.8 ns | 0.479 ns | route-m |
-| Port register skew, test mode | 1.2 ns | 1.634 ns at the SPI registers (early) | signoff-7 |
-| Clock pin slew at typical | 150 ps | 105 ps | signoff-7 |
-| Host port | each pad within 1.5 ns of host_fclk | 0.937 ns at slow against a 0.9 ns window, 0.640 ns at fast | route-m |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-m |
-| Routing, antennas | no marker | 0 router markers; 58 antenna nets | signoff-7 |
-| DRC, LVS | clean | 294 DRC markers (264 NW.b1 at the column seam, 29 density windows over the receiver, 1 pSD.k); LVS clean | signoff-7 |
-| Power, IR drop, EM | 3% per rail, DC limits | 77.8 mW (estimate, receiver not included); IR drop 0.988%; EM: every row matched, none over its limit | signoff-7, route-m |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-m |
-| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-m |
-| Density outside the receiver | kit limits per window and die | every window passes; Metal5 61.20% over the die less the keep-out against 60% | route-m |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-10, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-10 |
+| FIFO peak occupancy | within 64 | 55 | signoff-10 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-10, `runs/mutants.rst` |
+| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-10 |
+| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-10 |
+| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-o |
+| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-o |
+| Setup, slow, 5% OCV, every mode | met | met, +0.110 ns worst | signoff-10 |
+| Hold, fast and slow | met | met, +0.020 ns worst | signoff-10 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.186 ns late, rx_clk 0.939 ns | route-o |
+| Clock skew | 0.8 ns | 0.404 ns | route-o |
+| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-10 |
+| Host DDR clock leaves | within 50 ps (own target) | 0.051 ns rising, 0.056 ns falling | route-o |
+| Host port | each pad within 1.5 ns of host_fclk | 0.794 ns at slow against a 0.9 ns window, 0.575 ns at fast | route-o |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-o |
+| Routing, antennas | no marker | 0 router markers; 0 antenna nets | signoff-10 |
+| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-10 |
+| Electrical | Liberty and SDC limits | 8 slews 1 to 10 ps over and 3 register outputs 7 to 19 fF over at slow; host_data ports 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-10 |
+| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR passes; EM: every row matched, none over its limit | signoff-10, route-o |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-o |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-o |
+| Density outside the receiver | kit limits per window and die | every window and rule passes | route-o |
 
 ## Status
 
@@ -81,40 +77,46 @@ checks and the hand-off targets. For release 1.1: the congestion of route-j
 traced to nets and tracks (`runs/congestion-diagnosis.rst`); a floorplan with
 channels sized by their mouths and fence regions that routes without
 overflow, reviewed (`doc/design_review.rst`, P1 to P5 and V1 to V9); the
-clock trunk on wide wires with 550 um repeaters and a 2.8 ns balance floor,
-which brings the routed latency and skew inside their limits; `test_mode`
-buffered; electromigration matched to the drawn cut arrays; Metal2 fill in
-the strips between routes; the mutant seed draws on the current RTL.
+clock trunk on wide wires; the 1.9 um gap between the hypotheses' SRAM
+columns and pin halos past the SRAMs' corners (NW.b1 264 markers to 0);
+layer RC fitted to sign-off's extraction, which brought setup and hold to
+met (signoff-9, `runs/route-n.rst`); the ECO stage on the extracted routed
+database, which repairs the antennas (91 nets to 0) and most electrical
+misses (`runs/eco-n.rst`); the host port skew and Metal5 density inside
+their limits; electromigration matched to the drawn cut arrays; the mutant
+seed draws on the current RTL.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause, or below:
 
-- The two SRAM columns of the hypotheses stand 0.62 um apart, which the
-  chip's DRC reads as different-net NWells needing 1.8 um (NW.b1). The gap
-  must grow, which shifts the floorplan by 1.2 um.
-- Nothing repairs the design after detailed routing: the ECO stage routes
-  only the changed nets but its later router passes redraw neighbours and
-  add markers (`runs/eco-3.rst`), so it is off. Setup (-1.379 ns across the
-  gap under the array), slew and capacitance after routing, and 58 antenna
-  nets follow from that.
-- The SPI test clock comes early from the trunk (port register skew 1.634 ns,
-  test-mode hold -0.069 ns); it was 1.83 ns late from a branch.
+- electrical: route-o's last slews and register loads came from the ECO
+  stage extracting with the kit's nominal rules; the stage now extracts
+  each corner with sign-off's factors and runs a second pass (commit
+  20bd0b0), not yet signed off on a full run.
+- The host DDR clock leaves miss the project's own 50 ps target by 1 and
+  6 ps; the tuning now balances the falling edge too (60d6db4), not yet
+  checked on a full run.
 - The `host_data` ports carry the board driver and the 8 pF board load at
-  once, as sign-off's sdc check requires, and its electrical check holds the
-  driver's 2.1 pF limit against that load; a port cannot be listed as a
-  board pin. This is a 'tool:' finding, described in the electrical row.
-- The host port skew misses its 0.9 ns window by 37 ps at slow, and Metal5
-  exceeds its global maximum by 1.2 points over the die less the keep-out.
-- Density windows over the receiver can only be filled by the receiver's own
-  layout (pending rows starting with 'tool:'); `make density` checks the
-  windows outside it.
+  once, as the locked limits give every pad and sign-off's sdc check
+  requires, and its electrical check holds the driver's 2.1 pF limit
+  against that load. A board model by the pads' directions passes
+  electrical but fails sdc (retried with signoff 1.6d). 'tool:' rows.
+- Density windows over the receiver can only be filled by the receiver's
+  own layout (pending rows starting with 'tool:'); `make density` checks the
+  windows outside it and passes.
+- The pad nets' joints to their bond pads lie on TopMetal2 (routing
+  top_layer, a 'tool:' row).
+- The ECO stage routes again only the nets whose pins changed, but the
+  detailed router also redraws neighbouring nets (658 on route-o), so it
+  does not change only the nets that it touches (own row `eco`).
 - The bond map's four corner wires exceed the assumed 45 degree limit, and no
   pad position on their rows meets it; the package house must confirm its
   rules (`doc/bond_map.rst`).
 - The empty-slot code of the receiver (strength 0), the receiver's other
   assumed figures (`doc/integration.rst`) and the bond rules need outside
   confirmation.
-- `make signoff` from an empty build folder was not run on the release 1.1
-  scripts.
+- route-o is not one `make signoff` at one commit: its final stage was
+  started again after a fix (`runs/route-o.rst`). The hand-off views and
+  the release run were not rebuilt on route-o.
 
 ## Tools
 
