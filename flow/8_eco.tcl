@@ -169,10 +169,11 @@ proc upsize_violators {file} {
 # other (own clock latency check). The tree is built with equal planned
 # wire to every leaf, but the routes of some branches come out longer
 # (route-n: 1.649 to 1.732 ns at slow, in groups of the cluster buffers).
-# On the extracted wires, the latest leaf buffer or its cluster buffer takes
-# the next larger size, or the earliest leaf or its cluster the next smaller
-# one, one at a time, while that narrows the spread of the late arrivals at
-# the DDR cells' clock pins at slow.
+# On the extracted wires, one of the three latest leaf buffers or its
+# cluster buffer takes the next larger size, or one of the three earliest
+# or its cluster the next smaller one, one at a time, while that narrows
+# the spread of the late arrivals at the DDR cells' clock pins at slow (on
+# route-o, the latest and earliest alone stopped at 0.050 ns).
 proc leaf_arrivals {} {
   set arrivals [dict create]
   foreach inst [$::block getInsts] {
@@ -285,7 +286,11 @@ proc tune_host_leaves {} {
     }
     set ordered [lsort -real -stride 2 -index 1 $pairs]
     set moves {}
-    foreach {leaf direction} [list [lindex $ordered end-1] 1 [lindex $ordered 0] -1] {
+    set ends {}
+    foreach k {0 1 2} {
+      lappend ends [lindex $ordered end-[expr {2 * $k + 1}]] 1 [lindex $ordered [expr {2 * $k}]] -1
+    }
+    foreach {leaf direction} $ends {
       lappend moves [list $leaf $direction]
       # the cluster buffer ahead of the leaf moves its whole group
       set driver [[[[$::block findInst $leaf] findITerm A] getNet] getFirstOutput]
