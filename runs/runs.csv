@@ -68,3 +68,7 @@ route-n,2026-12-24,bd286c0,detailed route,0.64,,0.03,0,0,625456,empty build fold
 signoff-9,2026-12-24,bd286c0,whole sign-off,0.001,,0.011,,31,625456,make signoff with --record: SIGNOFF FAIL only on the stale slack and clocks pending rows; 23 pass; open routing antenna drc electrical; own clock latency fails on the host DDR leaves (0.084 ns)
 route-o,2026-12-24,a334e8b+45f9405,final (ECO),0.76,,0.06,49,0,630475,empty build folder; routing stage from a334e8b (antenna round DRT-0352 again); ECO stage of 45f9405: 2047 ties moved; antenna 91 to 0; 0 markers; 658 untouched nets redrawn
 signoff-10,2026-12-24,45f9405,whole sign-off,0.110,,0.020,,29,630475,make signoff with --record: SIGNOFF FAIL on electrical (8 slews 2.508-2.517 ns against 2.507; 3 register outputs 307-319 fF) besides the host_data tool rows; 26 pass; antenna and NW.b1 pass; own clock latency 0.051/0.056 ns on the DDR leaves
+route-o2,2026-12-24,60d6db4,final (ECO),0.76,,0.06,,0,630430,route-o's routed database through the final stage of 60d6db4: corner-scaled extraction and a second pass; 697 untouched nets redrawn
+signoff-11,2026-12-24,60d6db4,whole sign-off,0.087,,0.021,,29,630430,make -o 7_route.odb signoff: SIGNOFF FAIL on the record check alone (clone held signoff-7's figures); 26 pass; open only on tool rows; own checks all pass (DDR leaves 0.047/0.036 ns)
+route-p,2026-12-24,a39a332..d01ae1c,final (ECO),,,,49,0,630640,one make signoff from an empty build folder at 7 threads; routing stage antenna rounds 91 to 6 to 0 with unflagged guides; ECO 2286 nets routed again and 649 others redrawn
+signoff-12,2026-12-24,d01ae1c,whole sign-off,0.106,,0.019,,29,630640,make signoff with --record: SIGNOFF OPEN; 26 pass; open routing drc electrical on tool rows only; own clock latency fails on the DDR leaves (0.055 ns rising against 0.05)

@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![routed layout of route-o](runs/routed.png)
+![routed layout of route-p](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for chip integration, the
@@ -21,46 +21,46 @@ them are in `doc/design_review.rst`.
 
 **The design is not signed off.** Release 1.0 is route-j (commit f868eba,
 records in `runs/route-j.rst` and `runs/signoff-5.rst`). Release 1.1 is not
-declared: its sign-off does not pass. The latest complete run is route-o
-(`runs/route-o.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone with an empty build folder, synthesis to routing from commit a334e8b
-and the final stage, GDS and sign-off from 45f9405, which differs from
-a334e8b only in the final stage. Its sign-off, signoff-10, ends in SIGNOFF
-FAIL with 26 checks passing: slack, clocks, antenna, LVS, IR, power and
-the sdc checks pass; routing and drc are open on 'tool:' rows only (the
-pad nets' joints on TopMetal2 and the density windows over the receiver's
-black box); electrical fails on 8 slews of 2.508 to 2.517 ns against 2.507
-and three register outputs at 307 to 319 fF against 300 at slow, besides
-the host_data ports' capacitance, a 'tool:' row. It wrote
-`runs/signoff.csv`. Of the project's own checks, only the clock latency
-check fails (host DDR leaves 0.051 and 0.056 ns apart against 0.05). The
-table gives route-o and signoff-10 unless it names another run.
+declared: its sign-off ends in SIGNOFF OPEN, not PASS. The latest run is
+route-p (`runs/route-p.rst`), one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder in a fresh clone, whose stages ran from the
+content of commit d01ae1c (the clone started at a39a332, which differs only
+in the final stage's scripts, and moved before that stage). Its sign-off,
+signoff-12, gives SIGNOFF OPEN with 26 checks passing and nothing failing:
+slack, clocks, antenna, LVS, IR, power and the sdc checks pass, and
+routing, drc and electrical are open on 'tool:' rows only (the pad nets'
+joints on TopMetal2, the density windows over the receiver's black box,
+and the host_data ports' capacitance against the board driver that the
+locked limits give every pad). It wrote `runs/signoff.csv`. Of the
+project's own checks, only the clock latency check fails, on the host DDR
+leaves (0.055 ns apart against 0.05; route-o2 passed at 0.047 ns). The
+table gives route-p and signoff-12 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-10, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-10 |
-| FIFO peak occupancy | within 64 | 55 | signoff-10 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-10, `runs/mutants.rst` |
-| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-10 |
-| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-10 |
-| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-o |
-| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-o |
-| Setup, slow, 5% OCV, every mode | met | met, +0.110 ns worst | signoff-10 |
-| Hold, fast and slow | met | met, +0.020 ns worst | signoff-10 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.186 ns late, rx_clk 0.939 ns | route-o |
-| Clock skew | 0.8 ns | 0.404 ns | route-o |
-| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-10 |
-| Host DDR clock leaves | within 50 ps (own target) | 0.051 ns rising, 0.056 ns falling | route-o |
-| Host port | each pad within 1.5 ns of host_fclk | 0.794 ns at slow against a 0.9 ns window, 0.575 ns at fast | route-o |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-o |
-| Routing, antennas | no marker | 0 router markers; 0 antenna nets | signoff-10 |
-| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-10 |
-| Electrical | Liberty and SDC limits | 8 slews 1 to 10 ps over and 3 register outputs 7 to 19 fF over at slow; host_data ports 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-10 |
-| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR passes; EM: every row matched, none over its limit | signoff-10, route-o |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-o |
-| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-o |
-| Density outside the receiver | kit limits per window and die | every window and rule passes | route-o |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-12, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-12 |
+| FIFO peak occupancy | within 64 | 55 | signoff-12 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-12, `runs/mutants.rst` |
+| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-12 |
+| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-12 |
+| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-p |
+| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-p |
+| Setup, slow, 5% OCV, every mode | met | met, +0.106 ns worst | signoff-12 |
+| Hold, fast and slow | met | met, +0.019 ns worst | signoff-12 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.191 ns late, rx_clk 0.937 ns | route-p |
+| Clock skew | 0.8 ns | 0.400 ns | route-p |
+| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-12 |
+| Host DDR clock leaves | within 50 ps (own target) | 0.055 ns rising, 0.047 ns falling (route-o2: 0.047, 0.036) | route-p |
+| Host port | each pad within 1.5 ns of host_fclk | 0.808 ns at slow against a 0.9 ns window, 0.582 ns at fast | route-p |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-p |
+| Routing, antennas | no marker | 0 router markers; 0 antenna nets | signoff-12 |
+| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-12 |
+| Electrical | Liberty and SDC limits | met but for the host_data ports, 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-12 |
+| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR passes; EM: every row matched, none over its limit | signoff-12, route-p |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-p |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-p |
+| Density outside the receiver | kit limits per window and die | every window and rule passes | route-p |
 
 ## Status
 
@@ -81,20 +81,17 @@ clock trunk on wide wires; the 1.9 um gap between the hypotheses' SRAM
 columns and pin halos past the SRAMs' corners (NW.b1 264 markers to 0);
 layer RC fitted to sign-off's extraction, which brought setup and hold to
 met (signoff-9, `runs/route-n.rst`); the ECO stage on the extracted routed
-database, which repairs the antennas (91 nets to 0) and most electrical
-misses (`runs/eco-n.rst`); the host port skew and Metal5 density inside
+database, which repairs the antennas (91 nets to 0) and every electrical
+miss but the 'tool:' rows (`runs/eco-n.rst`, `runs/route-p.rst`); the host port skew and Metal5 density inside
 their limits; electromigration matched to the drawn cut arrays; the mutant
 seed draws on the current RTL.
 
 Open, each in `signoff/pending` with its figure and cause, or below:
 
-- electrical: route-o's last slews and register loads came from the ECO
-  stage extracting with the kit's nominal rules; the stage now extracts
-  each corner with sign-off's factors and runs a second pass (commit
-  20bd0b0), not yet signed off on a full run.
-- The host DDR clock leaves miss the project's own 50 ps target by 1 and
-  6 ps; the tuning now balances the falling edge too (60d6db4), not yet
-  checked on a full run.
+- The host DDR clock leaves miss the project's own 50 ps target by 5 ps on
+  route-p (route-o2 met it at 47 ps): the ECO stage's tuning by buffer
+  sizes stops where no single resize narrows the spread (own row
+  `clock_latency`).
 - The `host_data` ports carry the board driver and the 8 pF board load at
   once, as the locked limits give every pad and sign-off's sdc check
   requires, and its electrical check holds the driver's 2.1 pF limit
@@ -106,7 +103,7 @@ Open, each in `signoff/pending` with its figure and cause, or below:
 - The pad nets' joints to their bond pads lie on TopMetal2 (routing
   top_layer, a 'tool:' row).
 - The ECO stage routes again only the nets whose pins changed, but the
-  detailed router also redraws neighbouring nets (658 on route-o), so it
+  detailed router also redraws neighbouring nets (649 on route-p), so it
   does not change only the nets that it touches (own row `eco`).
 - The bond map's four corner wires exceed the assumed 45 degree limit, and no
   pad position on their rows meets it; the package house must confirm its
@@ -114,9 +111,8 @@ Open, each in `signoff/pending` with its figure and cause, or below:
 - The empty-slot code of the receiver (strength 0), the receiver's other
   assumed figures (`doc/integration.rst`) and the bond rules need outside
   confirmation.
-- route-o is not one `make signoff` at one commit: its final stage was
-  started again after a fix (`runs/route-o.rst`). The hand-off views and
-  the release run were not rebuilt on route-o.
+- The hand-off views and the release run (`signoff run --release`) were
+  not rebuilt on route-p.
 
 ## Tools
 
