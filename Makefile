@@ -62,7 +62,7 @@ INPUTS_place = flow/5_place.tcl flow/layer_rc.tcl flow/fences.tcl flow/route_obs
 INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl flow/6_cts_test.tcl flow/host_port.tcl flow/fanout.tcl \
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 INPUTS_route = flow/7_route.tcl flow/route_obstructions.tcl flow/guides.tcl
-INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl flow/guides.tcl
+INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl flow/guides.tcl flow/host_tune.tcl
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
 # The netlist is replaced only when its content changes, and a stamp marks
@@ -127,7 +127,8 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/gds.inputs
 # hand-off views
 # Each Liberty view is written in a session with one corner loaded, so that
 # the fast view does not take the slow corner's delays. The kit's extraction
-# rules hold one model, so the SPEF of every corner is the same extraction.
+# rules hold one model; the slow and fast SPEF scale its capacitance by
+# sign-off's factors (1.12 and 0.88), and the typical SPEF is nominal.
 HANDOFF = build/handoff
 MODES = func shift capture
 handoff: $(FLOW_RESULTS)/final.gds
@@ -135,7 +136,9 @@ handoff: $(FLOW_RESULTS)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/final.gds $(HANDOFF)/fogbank.gds
 	cp $(FLOW_RESULTS)/final.v $(HANDOFF)/fogbank.v
-	for corner in slow typ fast; do cp $(FLOW_RESULTS)/final.spef $(HANDOFF)/fogbank_$$corner.spef; done
+	cp $(FLOW_RESULTS)/final_slow.spef $(HANDOFF)/fogbank_slow.spef
+	cp $(FLOW_RESULTS)/final.spef $(HANDOFF)/fogbank_typ.spef
+	cp $(FLOW_RESULTS)/final_fast.spef $(HANDOFF)/fogbank_fast.spef
 	VIEW=lef VIEW_DIR=$(abspath $(HANDOFF)) $(FLOW_STAGE) flow/write_views.tcl
 	for corner in slow typ fast; do \
 	  VIEW=$$corner VIEW_DIR=$(abspath $(HANDOFF)) $(FLOW_STAGE) flow/write_views.tcl || exit 1; done
@@ -161,7 +164,7 @@ PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LE
 
 # the project's own checks on the final database
 CHECKS = build/checks
-FINAL_SPEF = --spef $(FLOW_RESULTS)/final.spef
+FINAL_SPEF = --spef-slow $(FLOW_RESULTS)/final_slow.spef --spef-fast $(FLOW_RESULTS)/final_fast.spef
 own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew keepout analog-supply em utilization density
 
 scan-shift: $(FLOW_RESULTS)/final.odb

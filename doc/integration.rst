@@ -447,17 +447,18 @@ Hand-off views
      - abstract of the die, with occupied layers bloated
    * - ``fogbank_slow.lib``, ``fogbank_typ.lib``, ``fogbank_fast.lib``
      - timing models at the slow, typical and fast corners, each written in a
-       session with that corner alone and the routed SPEF
+       session with that corner alone and that corner's SPEF
    * - ``fogbank.v``
      - netlist of the final database
    * - ``fogbank_slow.spef``, ``fogbank_typ.spef``, ``fogbank_fast.spef``
      - parasitics of the final database; the kit's extraction rules hold one
-       model, so the three files are the same extraction
+       model, whose capacitance the slow and fast files scale by 1.12 and
+       0.88 as the sign-off timing does, and the typical file is nominal
    * - ``fogbank_func.sdc``, ``fogbank_shift.sdc``, ``fogbank_capture.sdc``
      - constraints of each mode as read on the final database
 
-Every Liberty model takes its wire parasitics from the one extraction of the
-final database, and its receiver arcs from the receiver's abstract views, so
+Every Liberty model takes its wire parasitics from the extraction of the
+final database at its corner, and its receiver arcs from the receiver's abstract views, so
 the typical and fast models and every receiver path are estimates. The views
 list the supply pins as ordinary pins, not as ``pg_pin``. Each view was read
 back once by the tool that uses it (handoff-2): the GDS by KLayout, the LEF

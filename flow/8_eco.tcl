@@ -7,21 +7,11 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set start [clock seconds]
 proc step_done {name} {
   puts [format "step %s: %.1f min" $name [expr {([clock seconds] - $::start) / 60.0}]]
   set ::start [clock seconds]
-}
-
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::results/8_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results/8_eco.spef
-  }
 }
 
 # scan_en is released for the hold figures, so that shift paths count too
@@ -164,171 +154,8 @@ proc upsize_violators {file} {
   return [expr {$upsized + $::macro_buffers - $first_buffer}]
 }
 
-# host clock leaves
-# The DDR cells of the host port must see host_clk within 50 ps of each
-# other (own clock latency check). The tree is built with equal planned
-# wire to every leaf, but the routes of some branches come out longer
-# (route-n: 1.649 to 1.732 ns at slow, in groups of the cluster buffers).
-# On the extracted wires, one of the three latest leaf buffers or its
-# cluster buffer takes the next larger size, or one of the three earliest
-# or its cluster the next smaller one, one at a time, while that narrows
-# the spread of the late arrivals at the DDR cells' clock pins at slow (on
-# route-o, the latest and earliest alone stopped at 0.050 ns).
-proc leaf_arrivals {} {
-  set arrivals [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![string match host_clock_leaf_buffer_* $name]} {
-      continue
-    }
-    set rises {}
-    set falls {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lappend rises [get_property $pin arrival_max_rise]
-        if {[[$iterm getMTerm] getName] eq "S"} {
-          lappend falls [get_property $pin arrival_max_fall]
-        }
-      }
-    }
-    if {[llength $rises] > 0} {
-      dict set arrivals $name rise [expr {[tcl::mathop::+ {*}$rises] / [llength $rises]}]
-    }
-    if {[llength $falls] > 0} {
-      dict set arrivals $name fall [expr {[tcl::mathop::+ {*}$falls] / [llength $falls]}]
-    }
-  }
-  return $arrivals
-}
-
-# the values of one edge over the leaves
-proc edge_values {arrivals edge} {
-  set values {}
-  dict for {name edges} $arrivals {
-    if {[dict exists $edges $edge]} {
-      lappend values [dict get $edges $edge]
-    }
-  }
-  return $values
-}
-
-# the larger spread of the two edges: the rising edge at every sink, the
-# falling edge at the selects of the edge multiplexers
-proc arrival_spread {arrivals} {
-  set spread 0.0
-  foreach edge {rise fall} {
-    set values [edge_values $arrivals $edge]
-    if {[llength $values] > 1} {
-      set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-    }
-  }
-  return $spread
-}
-
-# the spread, and a millisecond-sized count of the leaves within 3 ps of
-# either end on either edge, so that the first of two tied leaves may move
-proc arrival_score {arrivals} {
-  set ends 0
-  foreach edge {rise fall} {
-    set values [edge_values $arrivals $edge]
-    if {[llength $values] < 2} {
-      continue
-    }
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    foreach value $values {
-      if {$value < $low + 0.003 || $value > $high - 0.003} {
-        incr ends
-      }
-    }
-  }
-  return [expr {[arrival_spread $arrivals] + 0.001 * $ends}]
-}
-
-# The tree's buffers are dont_touch, which is lifted for the swap only.
-proc swap_leaf {inst sta_cell master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell $sta_cell [lindex [get_lib_cells */$master] 0]
-  $inst setDoNotTouch $held
-}
-
-proc tune_host_leaves {} {
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set arrivals [leaf_arrivals]
-  if {[dict size $arrivals] == 0} {
-    puts "host clock leaves: none found"
-    return
-  }
-  set spread [arrival_spread $arrivals]
-  set score [arrival_score $arrivals]
-  puts [format "host clock leaves: %d, spread %.3f ns at slow before tuning" [dict size $arrivals] $spread]
-  for {set step 0} {$step < 30 && $spread > 0.02} {incr step} {
-    # the leaves at both ends of the edge with the larger spread
-    set worst_edge rise
-    set worst -1.0
-    foreach edge {rise fall} {
-      set values [edge_values $arrivals $edge]
-      if {[llength $values] > 1} {
-        set edge_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-        if {$edge_spread > $worst} {
-          set worst $edge_spread
-          set worst_edge $edge
-        }
-      }
-    }
-    set pairs {}
-    dict for {name edges} $arrivals {
-      if {[dict exists $edges $worst_edge]} {
-        lappend pairs $name [dict get $edges $worst_edge]
-      }
-    }
-    set ordered [lsort -real -stride 2 -index 1 $pairs]
-    set moves {}
-    set ends {}
-    foreach k {0 1 2} {
-      lappend ends [lindex $ordered end-[expr {2 * $k + 1}]] 1 [lindex $ordered [expr {2 * $k}]] -1
-    }
-    foreach {leaf direction} $ends {
-      lappend moves [list $leaf $direction]
-      # the cluster buffer ahead of the leaf moves its whole group
-      set driver [[[[$::block findInst $leaf] findITerm A] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match host_clock_cluster_buffer_* [[$driver getInst] getName]]} {
-        lappend moves [list [[$driver getInst] getName] $direction]
-      }
-    }
-    set best ""
-    foreach move $moves {
-      lassign $move name direction
-      set inst [$::block findInst $name]
-      set master [[$inst getMaster] getName]
-      set index [expr {[lsearch -exact $sizes $master] + $direction}]
-      if {[lsearch -exact $sizes $master] < 0 || $index < 0 || $index >= [llength $sizes]} {
-        continue
-      }
-      set sta_cell [get_cells $name]
-      swap_leaf $inst $sta_cell [lindex $sizes $index]
-      set trial_arrivals [leaf_arrivals]
-      set trial [arrival_score $trial_arrivals]
-      swap_leaf $inst $sta_cell $master
-      if {$trial < $score - 0.0005 && [arrival_spread $trial_arrivals] <= $spread
-          && ($best eq "" || $trial < [lindex $best 2])} {
-        set best [list $sta_cell [lindex $sizes $index] $trial $name $master]
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best sta_cell master trial name old
-    swap_leaf [$::block findInst $name] $sta_cell $master
-    set arrivals [leaf_arrivals]
-    set spread [arrival_spread $arrivals]
-    set score [arrival_score $arrivals]
-    puts [format "host clock buffer %s: %s to %s, spread %.3f ns" $name $old $master $spread]
-  }
-  puts [format "host clock leaves: spread %.3f ns at slow after tuning" $spread]
-}
+# host clock tuning (flow/host_tune.tcl)
+source flow/host_tune.tcl
 
 # netlist names
 # Verilog keeps nets and instances in one name space, so a net that shares
@@ -419,7 +246,8 @@ proc def_wiring {file} {
 
 # each corner's extraction of a database, by a second OpenROAD, with
 # sign-off's capacitance factors (flow/extract_spef.tcl), read back
-proc extract_corners {odb prefix} {
+# With typical set, the nominal extraction is written to prefix.spef too.
+proc extract_corners {odb prefix {typical 0}} {
   set ::env(EXTRACT_DB) $odb
   foreach {corner factor} {slow 1.12 fast 0.88} {
     set ::env(EXTRACT_SPEF) ${prefix}_$corner.spef
@@ -429,6 +257,11 @@ proc extract_corners {odb prefix} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
   unset ::env(EXTRACT_FACTOR)
+  if {$typical} {
+    set ::env(EXTRACT_SPEF) $prefix.spef
+    exec openroad -threads [thread_count] -exit -no_init -no_splash \
+      flow/extract_spef.tcl >@ stdout 2>@ stderr
+  }
 }
 
 # parasitics of the routed nets
@@ -694,7 +527,7 @@ if {$repair} {
     }
   }
 
-  tune_host_leaves
+  tune_host_tree
 
   # drivers over their limits on the extracted wires
   # The resizer's estimate below is shorter than the router's wires on
@@ -864,8 +697,11 @@ if {$repair} {
   }
 }
 
-extract
-file copy -force $results/8_eco.spef $results/final.spef
+# Each corner's SPEF of the final database with sign-off's capacitance
+# factors (final_slow.spef, final_fast.spef), which the project's timing
+# checks and the hand-off views read, and the nominal one (final.spef) for
+# the typical corner.
+extract_corners $results/final.odb $results/final 1
 report_slack "final"
 report_electrical "final"
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \

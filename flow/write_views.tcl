@@ -37,5 +37,6 @@ if {$view eq "sdc"} {
 }
 
 set_propagated_clock [all_clocks]
-read_spef -corner $view $results/final.spef
+# each corner's extraction with sign-off's capacitance factor, nominal at typical
+read_spef -corner $view $results/[expr {$view eq "typ" ? "final.spef" : "final_$view.spef"}]
 write_timing_model -scene $view -library_name fogbank_$view $folder/fogbank_$view.lib
