@@ -576,6 +576,41 @@ if {$repair} {
       incr split_index
     }
   }
+  # diodes at the gates that the receiver drives
+  # The receiver is a black box in the GDS, so no driver diffusion of its
+  # own discharges the wires into the gates that its outputs drive, and
+  # check_antennas, which takes the receiver's view, does not count them.
+  # The kit's antenna deck with drivers not counted found three such gates
+  # on eco-6 (hold buffers on rx_valid, rx_locked and rx_data[15]: ratios
+  # 242, 537 and 325 against 200). Each gate on a receiver output net gets
+  # a diode beside its input.
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set receiver_diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "slink_rx"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [string match sg13g2_antenna* [$master getName]]} {
+          continue
+        }
+        set box [$load getBBox]
+        set diode [odb::dbInst_create $block $diode_master "receiver_load_diode_$receiver_diodes"]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr receiver_diodes
+      }
+    }
+  }
+  puts "diodes at the receiver's loads: $receiver_diodes"
+
   report_slack "after repair, before routing"
   report_electrical "after repair, before routing"
   step_done "repair"
