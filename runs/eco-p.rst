@@ -93,6 +93,6 @@ Gate                  Net             Where (um)           Worst ratio
 against 200 (the kit notes accept up to 220 for this stricter reading).
 The receiver is a black box in the GDS, so no driver diffusion of its own
 discharges its output wires, and the routing stage put diodes only at the
-macros' inputs. From commit 4c5f388's successor, the ECO stage puts a diode
+macros' inputs. From commit b33f6ff, the ECO stage puts a diode
 beside every gate input on a receiver output net (69 on eco-6's final
 database; legalized with at most 10.6 um of displacement).

@@ -72,3 +72,5 @@ route-o2,2026-12-24,60d6db4,final (ECO),0.76,,0.06,,0,630430,route-o's routed da
 signoff-11,2026-12-24,60d6db4,whole sign-off,0.087,,0.021,,29,630430,make -o 7_route.odb signoff: SIGNOFF FAIL on the record check alone (clone held signoff-7's figures); 26 pass; open only on tool rows; own checks all pass (DDR leaves 0.047/0.036 ns)
 route-p,2026-12-24,a39a332..d01ae1c,final (ECO),,,,49,0,630640,one make signoff from an empty build folder at 7 threads; routing stage antenna rounds 91 to 6 to 0 with unflagged guides; ECO 2286 nets routed again and 649 others redrawn
 signoff-12,2026-12-24,d01ae1c,whole sign-off,0.106,,0.019,,29,630640,make signoff with --record: SIGNOFF OPEN; 26 pass; open routing drc electrical on tool rows only; own clock latency fails on the DDR leaves (0.055 ns rising against 0.05)
+eco-6,2026-12-24,4c5f388,final (ECO) and partial sign-off,0.093,,0.019,,0,,route-p's routed database through the final stage of 4c5f388: host clock tuning 0.089/0.078 to 0.023/0.020 ns; own clock latency PASS (DDR leaves 0.025/0.022 ns); signoff --only slack clocks electrical routing: clocks pass; 2273 nets routed again and 623 others redrawn
+hold-1,2026-12-24,4c5f388,held-net routing trial (failed),,,,,90,,route-p's final database: 201 nets unrouted and 36054 held as special nets; 90 markers after 8 iterations; the router crashed writing access points (signal 11)
