@@ -20,7 +20,7 @@ PLACED := $(FLOW_RESULTS)/5_place.odb
 .PHONY: test cases cases-check model-check bench function early \
         synth scan floorplan pdn place check-floorplan cts route final gds \
         handoff signoff own-checks scan-shift reset-xcheck rx-boundary clock-latency \
-        port-skew keepout analog-supply em utilization density bond-map picture routed-picture r90-drc FORCE
+        port-skew keepout analog-supply em utilization density antenna-strict bond-map picture routed-picture r90-drc FORCE
 
 # what CI runs
 test: cases-check model-check function place check-floorplan early
@@ -109,7 +109,13 @@ $(FLOW_RESULTS)/6_cts.odb: $(PLACED) $(FLOW_RESULTS)/cts.inputs
 route: $(FLOW_RESULTS)/7_route.odb
 $(FLOW_RESULTS)/7_route.odb: $(FLOW_RESULTS)/6_cts.odb $(FLOW_RESULTS)/route.inputs
 	$(FLOW_STAGE) 7_route
+	$(call keep_stray_report,7_route)
 
+# During the ECO stage's antenna rounds OpenROAD writes a congestion report
+# into the working folder under a one-byte name (0x01), seen on route-p,
+# eco-6 and route-q. It is moved beside the stage's reports.
+keep_stray_report = stray=$$(printf '\001'); if [ -f "$$stray" ]; then \
+  mv -f "$$stray" $(FLOW_BUILD)/reports/$(1)_stray_congestion.rpt; fi
 # The ECO repair mends the slew, capacitance, fanout, hold and antenna misses
 # that the extracted routed database shows and routes its changes
 # incrementally (on route-n's database: no router marker, antenna nets 1 to
@@ -119,6 +125,7 @@ export ECO_REPAIR
 final: $(FLOW_RESULTS)/final.odb
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/final.inputs
 	$(FLOW_STAGE) 8_eco
+	$(call keep_stray_report,8_eco)
 
 gds: $(FLOW_RESULTS)/final.gds
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/gds.inputs
@@ -165,7 +172,8 @@ PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LE
 # the project's own checks on the final database
 CHECKS = build/checks
 FINAL_SPEF = --spef-slow $(FLOW_RESULTS)/final_slow.spef --spef-fast $(FLOW_RESULTS)/final_fast.spef
-own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew keepout analog-supply em utilization density
+own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew keepout analog-supply em utilization density \
+  antenna-strict
 
 scan-shift: $(FLOW_RESULTS)/final.odb
 	scripts/scan_shift/scan_shift.py $(CHECKS)/scan_shift --db $(FLOW_RESULTS)/final.odb --netlist $(FLOW_RESULTS)/final.v
@@ -197,6 +205,10 @@ em: $(FLOW_RESULTS)/final.odb
 # receiver's own layout can fill
 density: $(FLOW_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/check_density.py --odb $(FLOW_RESULTS)/final.odb --gds $(FLOW_RESULTS)/final.gds --out $(CHECKS)/density
+
+# the kit's antenna deck with only real diodes counted (about 20 minutes)
+antenna-strict: $(FLOW_RESULTS)/final.gds
+	scripts/antenna_strict.sh $(FLOW_RESULTS)/final.gds $(CHECKS)/antenna_strict
 
 # bond map for the package house, a generated file that is committed
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
