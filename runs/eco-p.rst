@@ -66,10 +66,21 @@ not connected to design"). Then incremental global routing and
   ``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``),
   on the access points of the held nets' pins.
 
+A second trial did the same in a session read from route-q's final DEF
+with the LEFs (the kit notes of the sign-off command's help on closing say
+that an ODB session crashes where a DEF session does not), with one global
+routing of the free nets (the held nets being special) ahead of detailed
+routing at 3 threads. It did not crash, but iteration 0 left 7,287
+violations and iteration 8 still 7,005, and the held nets came out of the
+router without their regular wiring (the DEF written after releasing them
+gave each of the 36,054 held nets no routes), so the held wiring would have
+to be copied back from the input as well.
+
 So the stage keeps the plain incremental router, and the own eco row stays
-open with its count. Held nets would need a session read from a DEF, with
-the routed nets' wiring spliced back into the database, and they still
-leave markers that only moving a neighbour clears.
+open with its count: three ways of routing the ECO's nets (the incremental
+router with the changed nets unrouted, held nets in the stage's own
+session, held nets in a session from the DEF) either redraw neighbours or
+leave markers.
 
 The kit's antenna deck with drivers not counted
 -----------------------------------------------

@@ -74,3 +74,9 @@ route-p,2026-12-24,a39a332..d01ae1c,final (ECO),,,,49,0,630640,one make signoff 
 signoff-12,2026-12-24,d01ae1c,whole sign-off,0.106,,0.019,,29,630640,make signoff with --record: SIGNOFF OPEN; 26 pass; open routing drc electrical on tool rows only; own clock latency fails on the DDR leaves (0.055 ns rising against 0.05)
 eco-6,2026-12-24,4c5f388,final (ECO) and partial sign-off,0.093,,0.019,,0,,route-p's routed database through the final stage of 4c5f388: host clock tuning 0.089/0.078 to 0.023/0.020 ns; own clock latency PASS (DDR leaves 0.025/0.022 ns); signoff --only slack clocks electrical routing: clocks pass; 2273 nets routed again and 623 others redrawn
 hold-1,2026-12-24,4c5f388,held-net routing trial (failed),,,,,90,,route-p's final database: 201 nets unrouted and 36054 held as special nets; 90 markers after 8 iterations; the router crashed writing access points (signal 11)
+hold-2,2026-12-24,b33f6ff,held-net routing trial from the DEF (failed),,,,,7005,,route-q's final DEF: 201 nets unrouted and 36054 held as special nets; 7005 markers after 8 iterations; the held nets lost their regular wiring in the router
+route-q,2026-12-24,4c5f388..b33f6ff,final (ECO),,,,49,0,630998,one make signoff from an empty build folder at 8 threads; host clock tuning 0.089/0.078 to 0.023/0.020 ns; 69 receiver load diodes; ECO 2316 nets routed again and 637 others redrawn
+signoff-13,2026-12-24,b33f6ff,whole sign-off,0.095,,0.020,,29,630998,make signoff with --record: SIGNOFF OPEN; 26 pass; open routing drc electrical on tool rows only; every own check passes (DDR leaves 0.025/0.022 ns)
+handoff-3,2026-12-24,b33f6ff,hand-off views,,,,,,,make handoff on route-q: views written with per-corner SPEF and read back (PASS)
+antenna-strict-1,2026-12-24,b33f6ff,kit antenna deck with drivers not counted,,,,,26,,eco-6 GDS (before the receiver load diodes): 3 gates (26 markers over the layers); route-q GDS: 0 markers in 31 rules (scripts/antenna_strict.sh)
+release-3,2026-12-24,b33f6ff,release run,0.095,,0.020,,29,630998,signoff --release on route-q: SIGNOFF FAIL (27 pass with record; routing drc electrical fail on their tool rows, which the release bars do not accept)

@@ -34,7 +34,8 @@ try:
 except (OSError, ET.ParseError) as error:
     print(f"antenna_strict: FAIL, no readable report ({error})")
     sys.exit(1)
-rules = [c.findtext("name") for c in root.iter("category")]
+categories = root.find("categories")
+rules = [c.findtext("name") for c in categories.iter("category")] if categories is not None else []
 items = [i.findtext("category").strip("'") for i in root.iter("item")]
 if not any(r and r.startswith("Ant.") for r in rules):
     print("antenna_strict: FAIL, the report names no antenna rule")

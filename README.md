@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![routed layout of route-p](runs/routed.png)
+![routed layout of route-q](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for chip integration, the
@@ -22,45 +22,46 @@ them are in `doc/design_review.rst`.
 **The design is not signed off.** Release 1.0 is route-j (commit f868eba,
 records in `runs/route-j.rst` and `runs/signoff-5.rst`). Release 1.1 is not
 declared: its sign-off ends in SIGNOFF OPEN, not PASS. The latest run is
-route-p (`runs/route-p.rst`), one `make signoff SIGNOFF_FLAGS=--record`
+route-q (`runs/route-q.rst`), one `make signoff SIGNOFF_FLAGS=--record`
 from an empty build folder in a fresh clone, whose stages ran from the
-content of commit d01ae1c (the clone started at a39a332, which differs only
-in the final stage's scripts, and moved before that stage). Its sign-off,
-signoff-12, gives SIGNOFF OPEN with 26 checks passing and nothing failing:
+content of commit b33f6ff (the clone started at 4c5f388, which differs only
+in the final stage's script, and moved before that stage). Its sign-off,
+signoff-13, gives SIGNOFF OPEN with 26 checks passing and nothing failing:
 slack, clocks, antenna, LVS, IR, power and the sdc checks pass, and
 routing, drc and electrical are open on 'tool:' rows only (the pad nets'
 joints on TopMetal2, the density windows over the receiver's black box,
 and the host_data ports' capacitance against the board driver that the
-locked limits give every pad). It wrote `runs/signoff.csv`. Of the
-project's own checks, only the clock latency check fails, on the host DDR
-leaves (0.055 ns apart against 0.05; route-o2 passed at 0.047 ns). The
-table gives route-p and signoff-12 unless it names another run.
+locked limits give every pad). It wrote `runs/signoff.csv`. Every one of
+the project's own checks passes on route-q. The release run on route-q
+(`signoff run --release`) fails on the same open items, as its bars allow
+nothing open. The table gives route-q and signoff-13 unless it names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-12, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-12 |
-| FIFO peak occupancy | within 64 | 55 | signoff-12 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-12, `runs/mutants.rst` |
-| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-12 |
-| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-12 |
-| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-p |
-| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-p |
-| Setup, slow, 5% OCV, every mode | met | met, +0.106 ns worst | signoff-12 |
-| Hold, fast and slow | met | met, +0.019 ns worst | signoff-12 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.191 ns late, rx_clk 0.937 ns | route-p |
-| Clock skew | 0.8 ns | 0.400 ns | route-p |
-| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-12 |
-| Host DDR clock leaves | within 50 ps (own target) | 0.055 ns rising, 0.047 ns falling (route-o2: 0.047, 0.036) | route-p |
-| Host port | each pad within 1.5 ns of host_fclk | 0.808 ns at slow against a 0.9 ns window, 0.582 ns at fast | route-p |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-p |
-| Routing, antennas | no marker | 0 router markers; 0 antenna nets | signoff-12 |
-| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-12 |
-| Electrical | Liberty and SDC limits | met but for the host_data ports, 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-12 |
-| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR passes; EM: every row matched, none over its limit | signoff-12, route-p |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-p |
-| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-p |
-| Density outside the receiver | kit limits per window and die | every window and rule passes | route-p |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-13, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-13 |
+| FIFO peak occupancy | within 64 | 55 | signoff-13 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-13, `runs/mutants.rst` |
+| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-13 |
+| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-13 |
+| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-q |
+| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-q |
+| Setup, slow, 5% OCV, every mode | met | met, +0.095 ns worst | signoff-13 |
+| Hold, fast and slow | met | met, +0.020 ns worst | signoff-13 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.272 ns late, rx_clk 0.948 ns (slow SPEF with sign-off's factor) | route-q |
+| Clock skew | 0.8 ns | 0.414 ns | route-q |
+| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-13 |
+| Host DDR clock leaves | within 50 ps (own target) | 0.025 ns rising, 0.022 ns falling at slow | route-q |
+| Host port | each pad within 1.5 ns of host_fclk | 0.805 ns at slow against a 0.9 ns window, 0.566 ns at fast | route-q |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-q |
+| Routing, antennas | no marker | 0 router markers; 0 antenna nets; the kit's antenna deck with drivers not counted: nothing | signoff-13, route-q |
+| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-13 |
+| Electrical | Liberty and SDC limits | met but for the host_data ports, 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-13 |
+| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR 0.95% on VDD; EM: every row matched, worst 0.35 of its limit | signoff-13, route-q |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-q |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-q |
+| Density outside the receiver | kit limits per window and die | every window and rule passes | route-q |
 
 ## Status
 
@@ -84,14 +85,16 @@ met (signoff-9, `runs/route-n.rst`); the ECO stage on the extracted routed
 database, which repairs the antennas (91 nets to 0) and every electrical
 miss but the 'tool:' rows (`runs/eco-n.rst`, `runs/route-p.rst`); the host port skew and Metal5 density inside
 their limits; electromigration matched to the drawn cut arrays; the mutant
-seed draws on the current RTL.
+seed draws on the current RTL; the host DDR clock leaves within 50 ps by
+tuning every buffer of the host tree on the extracted wires (0.055 to 0.025
+ns, `runs/eco-p.rst`); diodes at the gates that the receiver drives, after
+the kit's antenna deck with drivers not counted marked three (none on
+route-q); each corner's SPEF with sign-off's capacitance factors for the own
+checks and the hand-off views, which were rebuilt and read back on route-q
+(`runs/handoff-3.rst`).
 
 Open, each in `signoff/pending` with its figure and cause, or below:
 
-- The host DDR clock leaves miss the project's own 50 ps target by 5 ps on
-  route-p (route-o2 met it at 47 ps): the ECO stage's tuning by buffer
-  sizes stops where no single resize narrows the spread (own row
-  `clock_latency`).
 - The `host_data` ports carry the board driver and the 8 pF board load at
   once, as the locked limits give every pad and sign-off's sdc check
   requires, and its electrical check holds the driver's 2.1 pF limit
@@ -103,16 +106,17 @@ Open, each in `signoff/pending` with its figure and cause, or below:
 - The pad nets' joints to their bond pads lie on TopMetal2 (routing
   top_layer, a 'tool:' row).
 - The ECO stage routes again only the nets whose pins changed, but the
-  detailed router also redraws neighbouring nets (649 on route-p), so it
-  does not change only the nets that it touches (own row `eco`).
+  detailed router also redraws neighbouring nets (637 on route-q), so it
+  does not change only the nets that it touches (own row `eco`). Holding
+  the other nets as special wiring left router markers, in the stage's own
+  session and in one read from the DEF (`runs/eco-p.rst`).
 - The bond map's four corner wires exceed the assumed 45 degree limit, and no
   pad position on their rows meets it; the package house must confirm its
   rules (`doc/bond_map.rst`).
 - The empty-slot code of the receiver (strength 0), the receiver's other
   assumed figures (`doc/integration.rst`) and the bond rules need outside
   confirmation.
-- The hand-off views and the release run (`signoff run --release`) were
-  not rebuilt on route-p.
+- The release run (`signoff run --release`) fails while any item is open.
 
 ## Tools
 
@@ -142,8 +146,10 @@ checks (`make own-checks`): the scan shift simulation of the final netlist,
 the four-state reset simulation, the receiver boundary report (one row per
 pin and corner), clock latency and skew, host port skew, the receiver
 keep-out, AVDD and AVSS connectivity from an extraction of the GDS,
-electromigration from sign-off's IR currents, utilization and metal density
-outside the receiver. `make handoff` writes the hand-off views (GDS, LEF,
+electromigration from sign-off's IR currents, utilization, metal density
+outside the receiver, and the kit's antenna deck with driver diffusion not
+counted as a diode (`make antenna-strict`, about 20 minutes; the deck is
+edited at run time as the sign-off command's closing notes give). `make handoff` writes the hand-off views (GDS, LEF,
 Liberty for slow, typical and fast, netlist, SPEF per corner, SDC per mode) into `build/handoff` and reads
 each back with the tool that uses it. `make bond-map` writes
 `doc/bond_map.rst` from the final database.
