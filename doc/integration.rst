@@ -10,12 +10,13 @@ formats are given in *Fogbank-LTP specification* and *Fogbank-LTP interface*.
 This manual gives what the board, the mixed-signal team and the package house
 need.
 
-Measured figures come from the routed database of run route-j and its
-sign-off run signoff-5 (release 1.0), unless the table names another run.
-Neither run is signed off. The hand-off views have not yet been rebuilt from
-the release 1.1 floorplan, whose routed database route-m has no router
-marker and passes LVS; its open items are those of the project's README. Figures that rest on the receiver's abstract views, or on a
-typical-only model, are marked as estimates.
+Measured figures come from the final database of run route-q (commit
+b33f6ff) and its sign-off run signoff-13, unless the table names another run.
+The design is not signed off, and signoff-13 is open only on items that
+the project's README lists. The hand-off views were rebuilt from route-q's
+final database and read back (handoff-3). Figures that rest on the
+receiver's abstract views, or on a typical-only model, are marked as
+estimates.
 
 Ports and pads
 --------------
@@ -103,8 +104,8 @@ requirement from *Fogbank-LTP interface*, section Port timing.
 
 In test mode ``host_data[3:0]`` turn into inputs (``scan_in[3:0]``) and
 ``host_data[7:4]`` carry ``scan_out[3:0]``. The project's host port check
-measures the pads within 0.896 ns of ``host_fclk`` at the slow corner,
-within its 0.9 ns window, and 0.614 ns at the fast corner (route-j).
+measures the pads within 0.805 ns of ``host_fclk`` at the slow corner,
+within its 0.9 ns window, and 0.566 ns at the fast corner (route-q).
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +166,10 @@ each period and hold uncertainty 50 ps.
      - 20 ns
      - generated from ``host_clk`` on its own east pad
 
-The clock tree misses its limits on route-j at the slow corner. The latest
-flop sees ``clk_core`` 3.601 ns after the pad against 3.5 ns, and the skew is
-0.860 ns against 0.8 ns.
+The clock tree meets its limits on route-q at the slow corner, and the
+project's clock latency check passes. The latest flop sees ``clk_core``
+3.272 ns after the pad against 3.5 ns, and the skew is 0.414 ns against
+0.8 ns.
 
 Resets
 ------
@@ -211,7 +213,7 @@ the four scan chains shift at 25 MHz while ``scan_en`` is 1. The tester
 strobes each output 30 ns after its launching edge, so ``spi_miso``, which
 changes on falling edges, is strobed 10 ns before a falling edge of
 ``clk_core`` and the other outputs 10 ns before a rising one. The chain lengths
-below come from the scan shift check on the final database of route-j,
+below come from the scan shift check on the final database of route-q,
 since the specification gives only the balance of 5%.
 
 .. list-table::
@@ -245,8 +247,8 @@ since the specification gives only the balance of 5%.
      - 16 falling-edge flops
 
 The 4,353 flops are all chained. The scan shift check passes on the final
-netlist of route-j. Setup of ``spi_miso`` in shift and capture is met
-(signoff-5).
+netlist of route-q. Setup of ``spi_miso`` in shift and capture is met
+(signoff-13).
 
 Power
 -----
@@ -288,20 +290,21 @@ those of the run that is handed off.
      - Run
    * - static IR drop, VDD
      - 3% of the rail
-     - 0.976 % (VSS 0.904 %)
-     - signoff-5
+     - 0.953 % (VSS 0.872 %)
+     - signoff-13
    * - DC electromigration, worst grid segment or supply pad
      - 1.0 of the limit of the technology LEF
-     - 0.354 of the limit; 6 rows of the current map on AVDD not matched, so the check fails
-     - route-j
+     - 0.350 of the limit, with every row of the current map matched
+     - route-q
    * - power
      -
-     - 80.6 mW, estimate
-     - signoff-5
+     - 77.4 mW, estimate
+     - signoff-13
 
 The receiver's views carry no power data, so the power and the IR drop leave
-out its current. The AVDD and AVSS rails are not analysed for IR drop or
-electromigration.
+out its current. The IR drop and electromigration checks include the AVDD
+and AVSS rails, but without that current they find next to no drop or
+current on them.
 
 Receiver
 --------
@@ -318,29 +321,29 @@ pin list is in *Fogbank-LTP interface*, section Receiver pins.
 
    * - Figure
      - Requirement
-     - route-j, estimate
+     - route-q, estimate
    * - ``rx_clk`` latency from the ``clk_core`` pad, slow
      - about 1.2 ns, at most 1.7 ns
-     - 1.043 ns, late 1.153 ns
+     - 0.903 ns, late 0.948 ns
    * - outputs after ``rx_clk``
      - 1.8 to 3.9 ns
      - view's fixed values
    * - setup and hold margin of the core's captures, slow
      -
-     - 3.234 ns and 0.333 ns
+     - 4.955 ns and 0.110 ns
    * - setup and hold margin at the receiver's inputs, slow
      - 3.4 ns setup, 0.2 ns hold
-     - 3.672 ns and 1.621 ns after them
+     - 3.016 ns and 2.023 ns after them
    * - setup and hold margin of the core's captures, fast
      -
-     - 4.537 ns and 0.997 ns
+     - 5.171 ns and 0.973 ns
    * - setup and hold margin at the receiver's inputs, fast
      - 3.4 ns setup, 0.2 ns hold
-     - 4.876 ns and 0.621 ns after them
+     - 4.816 ns and 0.696 ns after them
 
-The margins come from the project's receiver boundary check on route-j. They
+The margins come from the project's receiver boundary check on route-q. They
 rest on the receiver's Liberty views, which are abstract, so they are
-estimates. The keep-out and the AVDD and AVSS checks pass on route-j.
+estimates. The keep-out and the AVDD and AVSS checks pass on route-q.
 
 Assumptions for the mixed-signal team
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +419,7 @@ rules (3.5 mm longest wire, 45 degrees from the pad row's normal, 0.2 mm
 least pitch at the lead) are assumptions for the package house to confirm.
 
 The east side holds 21 pads for 18 leads and the north and west sides fewer
-than 18, so four wires bond around a corner. On route-j these four break the
+than 18, so four wires bond around a corner. On route-q these four break the
 angle rule by 18.0 to 24.4 degrees (AVSS to lead 18, ``host_data[0]`` to lead
 36, IOVSS and IOVDD to leads 55 and 56). Every wire is within 2.201 mm. No
 position of these pads on their rows meets the rule (the least angle each
@@ -460,7 +463,9 @@ Hand-off views
 Every Liberty model takes its wire parasitics from the extraction of the
 final database at its corner, and its receiver arcs from the receiver's abstract views, so
 the typical and fast models and every receiver path are estimates. The views
-list the supply pins as ordinary pins, not as ``pg_pin``. Each view was read
-back once by the tool that uses it (handoff-2): the GDS by KLayout, the LEF
-and the Liberty models by OpenROAD, the netlist by Yosys, and the netlist
-with each mode's SDC and the SPEF by OpenSTA.
+list the supply pins as ordinary pins, not as ``pg_pin``. Each view of
+route-q's final database was read back once by the tool that uses it
+(handoff-3): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
+the netlist by Yosys, and the netlist with each mode's SDC and the SPEF by
+OpenSTA. OpenROAD warns (STA-1212) at two timing groups from output ports in
+each Liberty model, and these warnings have not been traced.
