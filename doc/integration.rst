@@ -467,5 +467,8 @@ list the supply pins as ordinary pins, not as ``pg_pin``. Each view of
 route-q's final database was read back once by the tool that uses it
 (handoff-3): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
 the netlist by Yosys, and the netlist with each mode's SDC and the SPEF by
-OpenSTA. OpenROAD warns (STA-1212) at two timing groups from output ports in
-each Liberty model, and these warnings have not been traced.
+OpenSTA. OpenROAD warns (STA-1212) at the two timing groups of the
+``host_fclk`` pin in each Liberty model. They are related to ``host_fclk``
+itself, the generated clock that the constraints define on that port, so
+the models carry no arc from ``host_clk`` to ``host_fclk``, and the
+forwarded clock's delay must be taken from the netlist and SPEF.

@@ -28,7 +28,11 @@ worst setup slack +0.095 ns in func (sign-off's signoff-13 reads its own
 figure in runs/route-q.rst) and +13.642 ns in shift and capture, worst hold
 slack +0.106 ns in each mode at slow. The Liberty views list the six supply
 pins of the LEF as ordinary pins, not as ``pg_pin`` (a note of the
-read-back), and OpenROAD warns (STA-1212) at two timing groups from output
-ports in each Liberty view; those were not traced in this run. Yosys reads
+read-back), and OpenROAD warns (STA-1212) at two timing groups from an output
+port in each Liberty view. Both sit on the ``host_fclk`` pin and are related
+to ``host_fclk`` itself, the generated clock that the constraints define on
+that port (rising_edge and falling_edge groups written by
+``write_timing_model``), so the views hold no arc from ``host_clk`` to the
+forwarded clock. Yosys reads
 the pad ring's kit cells (bond pads, corners, fillers) as black boxes, as
 the read-back reads no kit Verilog for them.
