@@ -103,5 +103,10 @@ Beside sign-off, the kit's antenna deck with drivers not counted (the kit
 notes in the sign-off command's help on closing) ran on route-q's GDS with
 KLayout in 20 minutes and marked nothing in its 31 rule categories; on
 eco-6, before the receiver load diodes, it marked three gates
-(runs/eco-p.rst). ``make handoff`` wrote and read back the views
+(runs/eco-p.rst). ``scripts/antenna_strict.sh``, which ``make
+antenna-strict`` and the own checks now run, gave the same on both GDS
+files::
+
+  antenna_strict: FAIL, 26 markers in 31 rules     (eco-6)
+  antenna_strict: PASS, 0 markers in 31 rules      (route-q) ``make handoff`` wrote and read back the views
 (runs/handoff-3.rst).
