@@ -31,8 +31,9 @@ slack, clocks, antenna, LVS, IR, power and the sdc checks pass, and
 routing, drc and electrical are open on 'tool:' rows only (the pad nets'
 joints on TopMetal2, the density windows over the receiver's black box,
 and the host_data ports' capacitance against the board driver that the
-locked limits give every pad). It wrote `runs/signoff.csv`. Every one of
-the project's own checks passes on route-q. The release run on route-q
+locked limits give every pad). It wrote `runs/signoff.csv`. Every check of
+`make own-checks` passes on route-q; the project's own rows for the bond
+map and the ECO stage stay open (below). The release run on route-q
 (`signoff run --release`) fails on the same open items, as its bars allow
 nothing open. The table gives route-q and signoff-13 unless it names
 another run.
