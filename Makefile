@@ -20,10 +20,11 @@ PLACED := $(FLOW_RESULTS)/5_place.odb
 .PHONY: test cases cases-check model-check bench function early \
         synth scan floorplan pdn place check-floorplan cts route final gds \
         handoff signoff own-checks scan-shift reset-xcheck rx-boundary clock-latency \
-        port-skew keepout analog-supply em utilization density antenna-strict bond-map picture routed-picture r90-drc FORCE
+        port-skew keepout analog-supply em utilization density antenna-strict bond-map picture routed-picture r90-drc \
+        board-transition receiver-density FORCE
 
 # what CI runs
-test: cases-check model-check function place check-floorplan early
+test: cases-check model-check board-transition function place check-floorplan early
 
 # model and generated cases
 cases:
@@ -214,6 +215,16 @@ antenna-strict: $(FLOW_RESULTS)/final.gds
 RUN_NAME ?= $(shell git rev-parse --short HEAD)
 bond-map: $(FLOW_RESULTS)/final.odb
 	openroad -python -exit -no_splash scripts/bond_map.py --db $(FLOW_RESULTS)/final.odb --run $(RUN_NAME)
+
+# the host data pads' board transition in every mode's constraints, against the kit's tables
+board-transition:
+	python3 scripts/board_transition.py --check constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+
+# the receiver's least density in each density window that sign-off fails,
+# a generated table of the integration manual
+receiver-density:
+	python3 scripts/receiver_density.py $(SIGNOFF_OUT)/drc/density.lyrdb $(FLOW_RESULTS)/final.def \
+	  views/slink_rx.lef $(RUN_NAME) doc/receiver_density.rst
 
 utilization: $(FLOW_RESULTS)/final.odb
 	$(PYTHON_EXE) scripts/check_utilization.py --odb $(FLOW_RESULTS)/final.odb --out $(CHECKS)/utilization

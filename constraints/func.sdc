@@ -35,17 +35,39 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_clock_reset.u_host_clock_
 
 # board drivers and loads
 # The sub-LVDS inputs get no CMOS pad driver: their board transmitter is
-# differential and their analog pads carry no timing.
+# differential and their analog pads carry no timing. The host data pads get
+# the board transition below in place of a driving cell.
+set host_data_pads [get_ports {host_data[*]}]
 set digital_inputs {}
 foreach port [all_inputs] {
-  if {![string match rx_lvds_* [get_full_name $port]]} {
+  set name [get_full_name $port]
+  if {![string match rx_lvds_* $name] && ![string match host_data* $name]} {
     lappend digital_inputs $port
   }
 }
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad $digital_inputs
-# The board load sits on the outputs. An input sees only its board driver, which at 8 pF
-# would stand beyond its own Liberty limit (2.1 pF).
 set_load 8 [all_outputs]
+
+# The host data pads are bidirectional, so they carry the 8 pF board load, and a driving cell
+# there would be held to its own 2.1 pF limit. The board driver is modelled instead by the
+# transition that sg13g2_IOPadOut16mA gives into 8 pF and the pad pin, from that cell's tables
+# (scripts/board_transition.py prints and checks the figures, rise then fall, in ns). A session
+# with several corners, or none named, takes the slow figures for max and the fast ones for min.
+set board_transition {slow {3.166 3.005} typ {2.067 1.922} fast {1.466 1.371}}
+set board_corners [sta::scenes]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set board_corners [list $::env(SIGNOFF_CORNER)]
+}
+set board_max [dict get $board_transition slow]
+set board_min [dict get $board_transition fast]
+if {[llength $board_corners] == 1 && [regexp {^(slow|typ|fast)} [lindex $board_corners 0] -> board_corner]} {
+  set board_max [dict get $board_transition $board_corner]
+  set board_min $board_max
+}
+set_input_transition -rise -max [lindex $board_max 0] $host_data_pads
+set_input_transition -fall -max [lindex $board_max 1] $host_data_pads
+set_input_transition -rise -min [lindex $board_min 0] $host_data_pads
+set_input_transition -fall -min [lindex $board_min 1] $host_data_pads
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

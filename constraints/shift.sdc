@@ -15,17 +15,39 @@ set_case_analysis 0 [get_ports host_fclk]
 
 # board drivers and loads
 # The sub-LVDS inputs get no CMOS pad driver: their board transmitter is
-# differential and their analog pads carry no timing.
+# differential and their analog pads carry no timing. The host data pads get
+# the board transition below in place of a driving cell.
+set host_data_pads [get_ports {host_data[*]}]
 set digital_inputs {}
 foreach port [all_inputs] {
-  if {![string match rx_lvds_* [get_full_name $port]]} {
+  set name [get_full_name $port]
+  if {![string match rx_lvds_* $name] && ![string match host_data* $name]} {
     lappend digital_inputs $port
   }
 }
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad $digital_inputs
-# The board load sits on the outputs. An input sees only its board driver, which at 8 pF
-# would stand beyond its own Liberty limit (2.1 pF).
 set_load 8 [all_outputs]
+
+# The host data pads are bidirectional, so they carry the 8 pF board load, and a driving cell
+# there would be held to its own 2.1 pF limit. The board driver is modelled instead by the
+# transition that sg13g2_IOPadOut16mA gives into 8 pF and the pad pin, from that cell's tables
+# (scripts/board_transition.py prints and checks the figures, rise then fall, in ns). A session
+# with several corners, or none named, takes the slow figures for max and the fast ones for min.
+set board_transition {slow {3.166 3.005} typ {2.067 1.922} fast {1.466 1.371}}
+set board_corners [sta::scenes]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set board_corners [list $::env(SIGNOFF_CORNER)]
+}
+set board_max [dict get $board_transition slow]
+set board_min [dict get $board_transition fast]
+if {[llength $board_corners] == 1 && [regexp {^(slow|typ|fast)} [lindex $board_corners 0] -> board_corner]} {
+  set board_max [dict get $board_transition $board_corner]
+  set board_min $board_max
+}
+set_input_transition -rise -max [lindex $board_max 0] $host_data_pads
+set_input_transition -fall -max [lindex $board_max 1] $host_data_pads
+set_input_transition -rise -min [lindex $board_min 0] $host_data_pads
+set_input_transition -fall -min [lindex $board_min 1] $host_data_pads
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -44,10 +66,15 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # tester ports
 # The budgets count from the clock edge at the pins, as the tester sees it.
 set tester [list -clock clk_core]
-set tester_inputs [get_ports {host_data[*] host_clk spi_sclk spi_csn spi_mosi}]
+set tester_inputs [get_ports {host_clk spi_sclk spi_csn spi_mosi}]
 set scan_outputs [get_ports {host_data[*]}]
 set_input_delay {*}$tester -min 0.0 $tester_inputs
 set_input_delay {*}$tester -max 16.0 $tester_inputs
+
+# The scan inputs on the host data pads have no driving cell, so their max budget adds the board
+# driver's slowest delay into 8 pF (3.95 ns, slow corner, same tables) to the tester's 16 ns.
+set_input_delay {*}$tester -min 0.0 $host_data_pads
+set_input_delay {*}$tester -max 19.95 $host_data_pads
 set_output_delay {*}$tester -min 0.0 $scan_outputs
 set_output_delay {*}$tester -max 16.0 $scan_outputs
 

@@ -62,6 +62,19 @@ for index in database.layer_indexes():
         if inst.cell_index in masters:
             obstructed[info.layer].insert(inst.bbox())
 
+# The pad ring's spacer and corner cells obstruct every metal for the router
+# but draw no Metal2, so Metal2 fill goes over them. It lifts the die's
+# Metal2 from 33.1% to above the 35% of M2.j, which the receiver's empty
+# area keeps the core from reaching. Their Metal1 and Metal3 buses are
+# drawn shapes, which the fill keeps its space from.
+ring_spacers = re.compile(r"sg13g2_(Filler[0-9]+|Corner)")
+spacer_boxes = pya.Region([inst.bbox() for inst in top.each_inst() if ring_spacers.fullmatch(inst.cell.name)])
+if spacer_boxes.is_empty():
+    fail("no spacer or corner cells in the pad ring")
+obstructed[10] -= spacer_boxes
+note(f"Metal2 fill allowed over {spacer_boxes.count()} spacer and corner cells, "
+     f"{spacer_boxes.area() * dbu * dbu * 1e-6:.3f} mm2")
+
 # kit layout
 for cell in database.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
