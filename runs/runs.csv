@@ -80,3 +80,5 @@ signoff-13,2026-12-24,b33f6ff,whole sign-off,0.095,,0.020,,29,630998,make signof
 handoff-3,2026-12-24,b33f6ff,hand-off views,,,,,,,make handoff on route-q: views written with per-corner SPEF and read back (PASS)
 antenna-strict-1,2026-12-24,b33f6ff,kit antenna deck with drivers not counted,,,,,26,,eco-6 GDS (before the receiver load diodes): 3 gates (26 markers over the layers); route-q GDS: 0 markers in 31 rules (scripts/antenna_strict.sh)
 release-3,2026-12-24,b33f6ff,release run,0.095,,0.020,,29,630998,signoff --release on route-q: SIGNOFF FAIL (27 pass with record; routing drc electrical fail on their tool rows, which the release bars do not accept)
+board-1,2026-12-25,550e4b9,"sign-off sdc, electrical and slack on route-q",0.095,,-1.357,,,630998,host data pads with the board driver's transition in place of a driving cell: electrical 28/28 and sdc 31/31 pass; hold misses at the four scan inputs in shift and capture (-1.357 ns slow) for the flow to repair
+fill-1,2026-12-25,550e4b9,GDS stage and sign-off drc on route-q's DEF,,,,,27,,Metal2 fill over the ring's spacer and corner cells: 0.771 to 1.154 mm2 of fill; Metal2 33.12% to 38.28%; M2.j passes; M2Fil.h 8 to 7 windows; no other new marker
