@@ -21,7 +21,7 @@ PLACED := $(FLOW_RESULTS)/5_place.odb
         synth scan floorplan pdn place check-floorplan cts route final gds \
         handoff signoff own-checks scan-shift reset-xcheck rx-boundary clock-latency \
         port-skew keepout analog-supply em utilization density antenna-strict bond-map picture routed-picture r90-drc \
-        board-transition receiver-density FORCE
+        board-transition receiver-density top-layer FORCE
 
 # what CI runs
 test: cases-check model-check board-transition function place check-floorplan early
@@ -174,7 +174,7 @@ PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LE
 CHECKS = build/checks
 FINAL_SPEF = --spef-slow $(FLOW_RESULTS)/final_slow.spef --spef-fast $(FLOW_RESULTS)/final_fast.spef
 own-checks: scan-shift reset-xcheck rx-boundary clock-latency port-skew keepout analog-supply em utilization density \
-  antenna-strict
+  antenna-strict top-layer
 
 scan-shift: $(FLOW_RESULTS)/final.odb
 	scripts/scan_shift/scan_shift.py $(CHECKS)/scan_shift --db $(FLOW_RESULTS)/final.odb --netlist $(FLOW_RESULTS)/final.v
@@ -206,6 +206,11 @@ em: $(FLOW_RESULTS)/final.odb
 # receiver's own layout can fill
 density: $(FLOW_RESULTS)/final.gds
 	$(PYTHON_EXE) scripts/check_density.py --odb $(FLOW_RESULTS)/final.odb --gds $(FLOW_RESULTS)/final.gds --out $(CHECKS)/density
+
+# signal wiring on Metal1 to Metal5, which sign-off's top_layer check
+# cannot tell from the pad nets' ports on the bond pads
+top-layer: $(FLOW_RESULTS)/final.odb
+	openroad -python -exit -no_splash scripts/check_top_layer.py --db $(FLOW_RESULTS)/final.odb --out $(CHECKS)/top_layer
 
 # the kit's antenna deck with only real diodes counted (about 20 minutes)
 antenna-strict: $(FLOW_RESULTS)/final.gds

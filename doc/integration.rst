@@ -102,6 +102,15 @@ requirement from *Fogbank-LTP interface*, section Port timing.
      - sg13g2_IOPadAnalog
      - sub-LVDS, pad to receiver only
 
+Every digital input is timed with the board driver sg13g2_IOPadOut16mA as
+its driving cell, except the bidirectional ``host_data`` pads. These carry
+the 8 pF board load, and the driver is given there as its transition into
+8 pF and the pad pin: 3.166 ns rising and 3.005 ns falling at slow, 2.067 and
+1.922 ns at typical, 1.466 and 1.371 ns at fast, from the kit's I/O Liberty
+(``make board-transition`` compares the constraints with the tables). The
+scan inputs on these pads have a tester budget of 16 ns plus the driver's
+slowest delay into 8 pF, 3.95 ns.
+
 In test mode ``host_data[3:0]`` turn into inputs (``scan_in[3:0]``) and
 ``host_data[7:4]`` carry ``scan_out[3:0]``. The project's host port check
 measures the pads within 0.805 ns of ``host_fclk`` at the slow corner,
