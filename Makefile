@@ -64,6 +64,7 @@ INPUTS_cts = flow/6_cts.tcl flow/6_cts_timing.tcl flow/6_cts_test.tcl flow/host_
   constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 INPUTS_route = flow/7_route.tcl flow/route_obstructions.tcl flow/guides.tcl
 INPUTS_final = flow/8_eco.tcl flow/extract_spef.tcl flow/fanout.tcl flow/guides.tcl flow/host_tune.tcl
+INPUTS_fix = flow/8_fix.tcl flow/8_eco.tcl flow/guides.tcl scripts/spef_opens.py constraints/shift.sdc
 INPUTS_gds = flow/9_gds.sh flow/stream_fill.py
 
 # The netlist is replaced only when its content changes, and a stamp marks
@@ -123,13 +124,20 @@ keep_stray_report = stray=$$(printf '\001'); if [ -f "$$stray" ]; then \
 # 0); ECO_REPAIR=0 writes the routed database out as it is.
 ECO_REPAIR ?= 1
 export ECO_REPAIR
-final: $(FLOW_RESULTS)/final.odb
+final: $(FLOW_RESULTS)/fix.done
 $(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/7_route.odb $(FLOW_RESULTS)/final.inputs
 	$(FLOW_STAGE) 8_eco
 	$(call keep_stray_report,8_eco)
 
+# last repairs on the ECO stage's database, in the shift mode's constraints
+# (open nets, antenna nets, slew and capacitance, test-mode hold)
+$(FLOW_RESULTS)/fix.done: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/fix.inputs
+	$(FLOW_STAGE) 8_fix SDC_FILE=$(CURDIR)/constraints/shift.sdc
+	$(call keep_stray_report,8_fix)
+	touch $@
+
 gds: $(FLOW_RESULTS)/final.gds
-$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/gds.inputs
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/fix.done $(FLOW_RESULTS)/gds.inputs
 	FLOW_BUILD=$(FLOW_BUILD) flow/9_gds.sh
 
 # hand-off views
