@@ -10,13 +10,14 @@ formats are given in *Fogbank-LTP specification* and *Fogbank-LTP interface*.
 This manual gives what the board, the mixed-signal team and the package house
 need.
 
-Measured figures come from the final database of run route-q (commit
-b33f6ff) and its sign-off run signoff-13, unless the table names another run.
-The design is not signed off, and signoff-13 is open only on items that
-the project's README lists. The hand-off views were rebuilt from route-q's
-final database and read back (handoff-3). Figures that rest on the
-receiver's abstract views, or on a typical-only model, are marked as
-estimates.
+Measured figures come from the final database of run route-r (commit
+b1de3d7) and its sign-off run signoff-15, unless the text or table names
+another run. The design is not signed off. The sign-off command ends in
+SIGNOFF OPEN on signoff-15, and the only open items are 'tool:' items that
+the project's README lists. The hand-off views (handoff-3) and the bond
+map were not rebuilt on route-r and are still those of route-q's final
+database. Figures that rest on the receiver's abstract views, or on a
+typical-only model, are marked as estimates.
 
 Ports and pads
 --------------
@@ -113,8 +114,8 @@ slowest delay into 8 pF, 3.95 ns.
 
 In test mode ``host_data[3:0]`` turn into inputs (``scan_in[3:0]``) and
 ``host_data[7:4]`` carry ``scan_out[3:0]``. The project's host port check
-measures the pads within 0.805 ns of ``host_fclk`` at the slow corner,
-within its 0.9 ns window, and 0.566 ns at the fast corner (route-q).
+measures the pads within 0.824 ns of ``host_fclk`` at the slow corner,
+within its 0.9 ns window, and 0.554 ns at the fast corner (route-r).
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +176,9 @@ each period and hold uncertainty 50 ps.
      - 20 ns
      - generated from ``host_clk`` on its own east pad
 
-The clock tree meets its limits on route-q at the slow corner, and the
+The clock tree meets its limits on route-r at the slow corner, and the
 project's clock latency check passes. The latest flop sees ``clk_core``
-3.272 ns after the pad against 3.5 ns, and the skew is 0.414 ns against
+3.265 ns after the pad against 3.5 ns, and the skew is 0.410 ns against
 0.8 ns.
 
 Resets
@@ -222,7 +223,7 @@ the four scan chains shift at 25 MHz while ``scan_en`` is 1. The tester
 strobes each output 30 ns after its launching edge, so ``spi_miso``, which
 changes on falling edges, is strobed 10 ns before a falling edge of
 ``clk_core`` and the other outputs 10 ns before a rising one. The chain lengths
-below come from the scan shift check on the final database of route-q,
+below come from the scan shift check on the final database of route-r,
 since the specification gives only the balance of 5%.
 
 .. list-table::
@@ -256,8 +257,8 @@ since the specification gives only the balance of 5%.
      - 16 falling-edge flops
 
 The 4,353 flops are all chained. The scan shift check passes on the final
-netlist of route-q. Setup of ``spi_miso`` in shift and capture is met
-(signoff-13).
+netlist of route-r. Setup of ``spi_miso`` in shift and capture is met
+(signoff-15).
 
 Power
 -----
@@ -299,16 +300,16 @@ those of the run that is handed off.
      - Run
    * - static IR drop, VDD
      - 3% of the rail
-     - 0.953 % (VSS 0.872 %)
-     - signoff-13
+     - 0.950 % (VSS 0.864 %)
+     - signoff-15
    * - DC electromigration, worst grid segment or supply pad
      - 1.0 of the limit of the technology LEF
-     - 0.350 of the limit, with every row of the current map matched
-     - route-q
+     - 0.351 of the limit, with every row of the current map matched
+     - route-r
    * - power
      -
      - 77.4 mW, estimate
-     - signoff-13
+     - signoff-15
 
 The receiver's views carry no power data, so the power and the IR drop leave
 out its current. The IR drop and electromigration checks include the AVDD
@@ -330,29 +331,29 @@ pin list is in *Fogbank-LTP interface*, section Receiver pins.
 
    * - Figure
      - Requirement
-     - route-q, estimate
+     - route-r, estimate
    * - ``rx_clk`` latency from the ``clk_core`` pad, slow
      - about 1.2 ns, at most 1.7 ns
-     - 0.903 ns, late 0.948 ns
+     - 0.901 ns, late 0.946 ns
    * - outputs after ``rx_clk``
      - 1.8 to 3.9 ns
      - view's fixed values
    * - setup and hold margin of the core's captures, slow
      -
-     - 4.955 ns and 0.110 ns
+     - 4.773 ns and 0.116 ns
    * - setup and hold margin at the receiver's inputs, slow
      - 3.4 ns setup, 0.2 ns hold
-     - 3.016 ns and 2.023 ns after them
+     - 3.014 ns and 2.013 ns after them
    * - setup and hold margin of the core's captures, fast
      -
-     - 5.171 ns and 0.973 ns
+     - 5.099 ns and 0.970 ns
    * - setup and hold margin at the receiver's inputs, fast
      - 3.4 ns setup, 0.2 ns hold
-     - 4.816 ns and 0.696 ns after them
+     - 4.817 ns and 0.685 ns after them
 
-The margins come from the project's receiver boundary check on route-q. They
+The margins come from the project's receiver boundary check on route-r. They
 rest on the receiver's Liberty views, which are abstract, so they are
-estimates. The keep-out and the AVDD and AVSS checks pass on route-q.
+estimates. The keep-out and the AVDD and AVSS checks pass on route-r.
 
 Assumptions for the mixed-signal team
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,11 +442,72 @@ The bond map is written with::
 
 It ends with a non-zero status when any wire breaks a rule.
 
+Fill and density
+----------------
+
+The GDS stage (``flow/stream_fill.py``) fills Activ, GatPoly and every metal
+inside the seal ring, outside the receiver and its keep-out. No fill goes
+over a cell on a layer that its LEF obstructs (Metal1 to Metal4 over the
+SRAMs, every metal over the pad cells), except Metal2 over the spacer and
+corner cells of the pad ring, which draw no Metal2. Metal fill keeps 0.45 um
+from every drawn shape of its layer, signal wires included (the kit's
+least space is 0.42 um), and 0.45 um from other fill. Fill lies in the GDS
+alone, so the extracted parasitics and the timing do not include it.
+
+The die's densities on route-r, from the kit's density run in the GDS
+stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Layer
+     - Die density
+     - Kit limits
+   * - Activ
+     - 35.74%
+     - 35% to 55%
+   * - GatPoly
+     - 16.76%
+     - at least 15%
+   * - Metal1
+     - 37.25%
+     - 35% to 60%
+   * - Metal2
+     - 38.32%
+     - 35% to 60%
+   * - Metal3, Metal4, Metal5
+     - 48.33%, 49.60%, 50.11%
+     - 35% to 60%
+   * - TopMetal1, TopMetal2
+     - 46.07%, 40.81%
+     - 25% to 70%
+
+Metal2 holds 3.3 points above its limit because of the 0.594 mm2 of ring
+cells that it fills (33.12% without them on route-q). No signal wire runs
+over the ring's cells, which obstruct every routing layer, so that fill lies
+beside supply shapes only. The core's fill is the same as before, so the
+estimate of what the ring fill adds to the worst setup paths is 0 fF.
+
+Density over the receiver
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver's layout is not in this GDS, so every 800 um density window
+that overlaps its outline fails in the die's density check until the
+receiver's own layout is merged. The table gives, for each such window and
+layer, the least density that the receiver's layout must hold inside its
+outline for the window to pass, computed from the rest of the window by
+``make receiver-density``.
+
+.. include:: receiver_density.rst
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final database into
 ``build/handoff``. It needs the streamed GDS, which ``make gds`` writes.
+The views described here are route-q's. They were built from its final
+database and have not been rebuilt on route-r.
 
 .. list-table::
    :header-rows: 1
