@@ -8,8 +8,9 @@
 # at run time; the repository holds none of the kit's files. Fails on any
 # marker, on a missing report and on a report without the deck's rules.
 set -uo pipefail
-gds=$1
-out=$2
+# KLayout takes a relative report path from the folder of the GDS
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
