@@ -14,9 +14,9 @@ Measured figures come from the final database of run route-r (commit
 b1de3d7) and its sign-off run signoff-15, unless the text or table names
 another run. The design is not signed off. The sign-off command ends in
 SIGNOFF OPEN on signoff-15, and the only open items are 'tool:' items that
-the project's README lists. The hand-off views (handoff-3) and the bond
-map were not rebuilt on route-r and are still those of route-q's final
-database. Figures that rest on the receiver's abstract views, or on a
+the project's README lists. The hand-off views were rebuilt from route-r's
+final database and read back (handoff-4), and the bond map was generated
+from it. Figures that rest on the receiver's abstract views, or on a
 typical-only model, are marked as estimates.
 
 Ports and pads
@@ -429,7 +429,7 @@ rules (3.5 mm longest wire, 45 degrees from the pad row's normal, 0.2 mm
 least pitch at the lead) are assumptions for the package house to confirm.
 
 The east side holds 21 pads for 18 leads and the north and west sides fewer
-than 18, so four wires bond around a corner. On route-q these four break the
+than 18, so four wires bond around a corner. On route-r these four break the
 angle rule by 18.0 to 24.4 degrees (AVSS to lead 18, ``host_data[0]`` to lead
 36, IOVSS and IOVDD to leads 55 and 56). Every wire is within 2.201 mm. No
 position of these pads on their rows meets the rule (the least angle each
@@ -506,8 +506,6 @@ Hand-off views
 
 ``make handoff`` writes the views of the final database into
 ``build/handoff``. It needs the streamed GDS, which ``make gds`` writes.
-The views described here are route-q's. They were built from its final
-database and have not been rebuilt on route-r.
 
 .. list-table::
    :header-rows: 1
@@ -534,9 +532,10 @@ database and have not been rebuilt on route-r.
 Every Liberty model takes its wire parasitics from the extraction of the
 final database at its corner, and its receiver arcs from the receiver's abstract views, so
 the typical and fast models and every receiver path are estimates. The views
-list the supply pins as ordinary pins, not as ``pg_pin``. Each view of
-route-q's final database was read back once by the tool that uses it
-(handoff-3): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
+list the supply pins as ordinary pins, not as ``pg_pin``. The SDC views
+carry the host data pads' board transition of the slow corner, since they
+are written in a session with that corner alone. Each view of route-r's
+final database was read back once by the tool that uses it (handoff-4): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
 the netlist by Yosys, and the netlist with each mode's SDC and the SPEF by
 OpenSTA. OpenROAD warns (STA-1212) at the two timing groups of the
 ``host_fclk`` pin in each Liberty model. They are related to ``host_fclk``

@@ -82,3 +82,9 @@ antenna-strict-1,2026-12-24,b33f6ff,kit antenna deck with drivers not counted,,,
 release-3,2026-12-24,b33f6ff,release run,0.095,,0.020,,29,630998,signoff --release on route-q: SIGNOFF FAIL (27 pass with record; routing drc electrical fail on their tool rows, which the release bars do not accept)
 board-1,2026-12-25,550e4b9,"sign-off sdc, electrical and slack on route-q",0.095,,-1.357,,,630998,host data pads with the board driver's transition in place of a driving cell: electrical 28/28 and sdc 31/31 pass; hold misses at the four scan inputs in shift and capture (-1.357 ns slow) for the flow to repair
 fill-1,2026-12-25,550e4b9,GDS stage and sign-off drc on route-q's DEF,,,,,27,,Metal2 fill over the ring's spacer and corner cells: 0.771 to 1.154 mm2 of fill; Metal2 33.12% to 38.28%; M2.j passes; M2Fil.h 8 to 7 windows; no other new marker
+route-r,2026-12-25,550e4b9..b1de3d7,final (ECO and last repairs),,,,4,0,632293,one make signoff from an empty build folder at 8 threads (550e4b9; moved to 070d40f before sign-off); then the last-repair stage added (b1de3d7) and make reran only it with GDS and sign-off: 1 open net and 3 antenna nets routed again; 3 nets buffered; 18 test-mode hold buffers
+signoff-14,2026-12-25,070d40f,whole sign-off on the ECO stage's database,0.075,,-0.084,,28,631847,SIGNOFF FAIL; 22 pass; open clk_core_trunk_2 (routing lvs parasitics M5.d); 3 antenna nets; 3 pins over slew or capacitance; test-mode hold -0.084 ns fast; host_data capacitance and M2.j pass
+signoff-15,2026-12-25,b1de3d7,whole sign-off after the last repairs,0.072,,0.050,,27,632293,make signoff with --record: SIGNOFF OPEN; 27 pass; open routing (top_layer) and drc (27 receiver windows) on tool rows only; electrical 28 of 28
+handoff-4,2026-12-25,b1de3d7,hand-off views,,,,,,,make handoff on route-r: views written and read back (PASS)
+release-4,2026-12-25,b1de3d7,release run,0.072,,0.050,,27,632293,signoff --release on route-r: SIGNOFF FAIL (28 pass with record; routing and drc fail on their tool rows, which the release bars do not accept)
+antenna-strict-2,2026-12-25,fa4a432,kit antenna deck with drivers not counted,,,,,10,,route-r GDS: one gate (hold14312) at 201.9 against 200 on Metal3 and up (10 markers); the first attempt at b1de3d7 failed for want of its report (relative path)

@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![routed layout of route-q](runs/routed.png)
+![routed layout of route-r](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for chip integration, the
@@ -19,50 +19,60 @@ them are in `doc/design_review.rst`.
 
 ## Targets and results
 
-**The design is not signed off.** Release 1.0 is route-j (commit f868eba,
-records in `runs/route-j.rst` and `runs/signoff-5.rst`). Release 1.1 is not
-declared: its sign-off ends in SIGNOFF OPEN, not PASS. The latest run is
-route-q (`runs/route-q.rst`), one `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder in a fresh clone, whose stages ran from the
-content of commit b33f6ff (the clone started at 4c5f388, which differs only
-in the final stage's script, and moved before that stage). Its sign-off,
-signoff-13, gives SIGNOFF OPEN with 26 checks passing and nothing failing:
-slack, clocks, antenna, LVS, IR, power and the sdc checks pass, and
-routing, drc and electrical are open on 'tool:' rows only (the pad nets'
-joints on TopMetal2, the density windows over the receiver's black box,
-and the host_data ports' capacitance against the board driver that the
-locked limits give every pad). It wrote `runs/signoff.csv`. Every check of
-`make own-checks` passes on route-q; the project's own rows for the bond
-map and the ECO stage stay open (below). The release run on route-q
-(`signoff run --release`) fails on the same open items, as its bars allow
-nothing open. The table gives route-q and signoff-13 unless it names
-another run.
+**The design is not signed off.** Release 1.1 is declared on route-r at
+commit b1de3d7 (records in `runs/route-r.rst` and `runs/board-1.rst`);
+release 1.0 was route-j at f868eba. The sign-off command ends in SIGNOFF
+OPEN on route-r, not SIGNOFF PASS. route-r is one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at
+550e4b9; its ECO stage left an open clock trunk, three antenna nets, three
+pins over their slew or capacitance limits and six test-mode hold misses
+(signoff-14). The last-repair stage (`flow/8_fix.tcl`) was added at b1de3d7,
+and `make signoff SIGNOFF_FLAGS=--record` in the same clone reran only that
+stage, the GDS stage and sign-off, since every earlier stage's inputs were
+unchanged. Its sign-off, signoff-15, passes 27 checks, electrical among
+them, and is open on two 'tool:' items only, each with an own check that
+stands in:
+
+- routing `top_layer`: the 48 pad nets' ports lie on TopMetal2 over their
+  bond pads, and no wire of any signal net is above Metal5 (`make
+  top-layer`);
+- drc: 27 density windows over the receiver's black box (AFil.g2 6,
+  M1Fil.h 6, M2Fil.h 7, M3Fil.h 4, M4Fil.h 2, M5Fil.h 2), which only the
+  receiver's own layout can fill (`make density` for every window outside
+  it; the least density that the receiver must hold in each window is in
+  `doc/integration.rst`, section Fill and density).
+
+It wrote `runs/signoff.csv`. The release run on route-r (`signoff run
+--release`) fails on these two items, as its bars allow nothing open. The
+table gives route-r and signoff-15 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-13, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-13 |
-| FIFO peak occupancy | within 64 | 55 | signoff-13 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-13, `runs/mutants.rst` |
-| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-13 |
-| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-13 |
-| Utilization | 52% of the free core | 53.0% routed (1.191 mm2 free core) | route-q |
-| Global routing before detailed routing | no overflow | 0 (placement check), 49 after the routing stage's repair | route-q |
-| Setup, slow, 5% OCV, every mode | met | met, +0.095 ns worst | signoff-13 |
-| Hold, fast and slow | met | met, +0.020 ns worst | signoff-13 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.272 ns late, rx_clk 0.948 ns (slow SPEF with sign-off's factor) | route-q |
-| Clock skew | 0.8 ns | 0.414 ns | route-q |
-| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-13 |
-| Host DDR clock leaves | within 50 ps (own target) | 0.025 ns rising, 0.022 ns falling at slow | route-q |
-| Host port | each pad within 1.5 ns of host_fclk | 0.805 ns at slow against a 0.9 ns window, 0.566 ns at fast | route-q |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-q |
-| Routing, antennas | no marker | 0 router markers; 0 antenna nets; the kit's antenna deck with drivers not counted: nothing | signoff-13, route-q |
-| DRC, LVS | clean | 29 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-13 |
-| Electrical | Liberty and SDC limits | met but for the host_data ports, 8.29 pF against the board driver's 2.10 pF ('tool:') | signoff-13 |
-| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR 0.95% on VDD; EM: every row matched, worst 0.35 of its limit | signoff-13, route-q |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-q |
-| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-q |
-| Density outside the receiver | kit limits per window and die | every window and rule passes | route-q |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-15, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-15 |
+| FIFO peak occupancy | within 64 | 55 | signoff-15 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-15, `runs/mutants.rst` |
+| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-15 |
+| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-15 |
+| Utilization | 52% of the free core | 53.1% routed (1.191 mm2 free core) | route-r |
+| Global routing before detailed routing | no overflow | 0 (placement check), 4 after the routing stage's repair | route-r |
+| Setup, slow, 5% OCV, every mode | met | met, +0.072 ns worst | signoff-15 |
+| Hold, fast and slow, every mode | met | met, +0.050 ns worst | signoff-15 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.265 ns late, rx_clk 0.946 ns (slow SPEF with sign-off's factor) | route-r |
+| Clock skew | 0.8 ns | 0.410 ns | route-r |
+| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-15 |
+| Host DDR clock leaves | within 50 ps (own target) | 0.030 ns rising, 0.025 ns falling at slow | route-r |
+| Host port | each pad within 1.5 ns of host_fclk | 0.824 ns at slow against a 0.9 ns window, 0.554 ns at fast | route-r |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-r |
+| Routing, antennas | no marker | 0 router markers; 0 antenna nets; the kit's antenna deck with drivers not counted: one gate (hold14312) at 201.9 against 200 on Metal3 (own row `antenna_strict`) | signoff-15, route-r |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 pad nets' ports on TopMetal2 over their bond pads ('tool:' row) | route-r, signoff-15 |
+| DRC, LVS | clean | 27 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-15 |
+| Electrical | Liberty and SDC limits | met in every mode and corner, the host_data pads with the board driver's transition into 8 pF | signoff-15 |
+| Die density | kit limits | met; Metal2 38.32% against 35% | route-r |
+| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR 0.95% on VDD; EM: every row matched, worst 0.351 of its limit | signoff-15, route-r |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-r |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-r |
+| Density outside the receiver | kit limits per window and die | every window and rule passes (30 windows clear of the keep-out, 30 rules) | route-r |
 
 ## Status
 
@@ -92,25 +102,39 @@ ns, `runs/eco-p.rst`); diodes at the gates that the receiver drives, after
 the kit's antenna deck with drivers not counted marked three (none on
 route-q); each corner's SPEF with sign-off's capacitance factors for the own
 checks and the hand-off views, which were rebuilt and read back on route-q
-(`runs/handoff-3.rst`).
+(`runs/handoff-3.rst`); the host data pads timed with the board driver's
+transition into 8 pF from the kit's tables instead of a driving cell, which
+the electrical check passes (`runs/board-1.rst`); Metal2 fill over the pad
+ring's spacer and corner cells, which brings the die's Metal2 from 33.1% to
+38.3%; the last-repair stage after the ECO stage (open nets, antenna nets,
+slew and capacitance, test-mode hold; `runs/route-r.rst`).
 
 Open, each in `signoff/pending` with its figure and cause, or below:
 
-- The `host_data` ports carry the board driver and the 8 pF board load at
-  once, as the locked limits give every pad and sign-off's sdc check
-  requires, and its electrical check holds the driver's 2.1 pF limit
-  against that load. A board model by the pads' directions passes
-  electrical but fails sdc (retried with signoff 1.6d). 'tool:' rows.
 - Density windows over the receiver can only be filled by the receiver's
-  own layout (pending rows starting with 'tool:'); `make density` checks the
-  windows outside it and passes.
-- The pad nets' joints to their bond pads lie on TopMetal2 (routing
-  top_layer, a 'tool:' row).
+  own layout ('tool:' rows). `make density` checks the windows outside it
+  and passes, and `make receiver-density` gives the least density that the
+  receiver must hold in each failing window.
+- The pad nets' ports lie on TopMetal2 over their bond pads, which sign-off's
+  top_layer item counts as wires (a 'tool:' row). `make top-layer` shows
+  that no signal wire lies above Metal5.
 - The ECO stage routes again only the nets whose pins changed, but the
-  detailed router also redraws neighbouring nets (637 on route-q), so it
-  does not change only the nets that it touches (own row `eco`). Holding
-  the other nets as special wiring left router markers, in the stage's own
-  session and in one read from the DEF (`runs/eco-p.rst`).
+  detailed router also redraws neighbouring nets (694 on route-r), so it
+  does not change only the nets that it touches (own row `eco`). On route-r
+  it left a clock trunk net open, which the last-repair stage found in the
+  extraction and routed again. Holding the other nets as special wiring
+  left router markers, in the stage's own session and in one read from the
+  DEF (`runs/eco-p.rst`).
+- The last-repair stage reads the ECO stage's procedures from its script, and
+  repeats its placement of a buffer beside an SRAM edge; the two stages are
+  to share one file of procedures at the next change of the ECO stage.
+- The hand-off views were rebuilt on route-r and read back (handoff-4, in
+  `runs/route-r.rst`); their SDC views carry the slow corner's board
+  transition at the host data pads.
+- The kit's antenna deck with driver diffusion not counted (`make
+  antenna-strict`) marks one gate on route-r, the delay cell hold14312, at a
+  Metal3 ratio of 201.9 against 200; sign-off's antenna check passes it
+  (own row `antenna_strict`).
 - The bond map's four corner wires exceed the assumed 45 degree limit, and no
   pad position on their rows meets it; the package house must confirm its
   rules (`doc/bond_map.rst`).
@@ -138,10 +162,13 @@ lock,design,bench,mutants,coverage`, takes the flow through placement (which fai
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply pin), holds the placed database to the
 floorplan and scan targets (`flow/check_floorplan.tcl`) and runs `signoff run
---early` on it.
+--early` on it. It also compares the host data pads' board transition in
+each mode's constraints with the kit's Liberty tables (`make
+board-transition`).
 
 `make signoff` builds the chip from a clean checkout to the GDS (stages
-`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`, `gds`),
+`synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`
+with the ECO stage and the last-repair stage, `gds`),
 runs `signoff run signoff/fogbank.toml` whole and then the project's own
 checks (`make own-checks`): the scan shift simulation of the final netlist,
 the four-state reset simulation, the receiver boundary report (one row per
@@ -150,10 +177,12 @@ keep-out, AVDD and AVSS connectivity from an extraction of the GDS,
 electromigration from sign-off's IR currents, utilization, metal density
 outside the receiver, and the kit's antenna deck with driver diffusion not
 counted as a diode (`make antenna-strict`, about 20 minutes; the deck is
-edited at run time as the sign-off command's closing notes give). `make handoff` writes the hand-off views (GDS, LEF,
+edited at run time as the sign-off command's closing notes give), and the
+signal wiring's top layer (`make top-layer`). `make handoff` writes the hand-off views (GDS, LEF,
 Liberty for slow, typical and fast, netlist, SPEF per corner, SDC per mode) into `build/handoff` and reads
 each back with the tool that uses it. `make bond-map` writes
-`doc/bond_map.rst` from the final database.
+`doc/bond_map.rst` from the final database, and `make receiver-density`
+writes `doc/receiver_density.rst` from sign-off's density report.
 
 Other targets: `make bench`, `make check-floorplan`, `make picture` (placed picture and congestion map), `make routed-picture`,
 `make cases` and `make r90-drc` (kit DRC on one SRAM at R0 and R90). `NUM_HYP=3` selects
