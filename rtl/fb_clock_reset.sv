@@ -13,7 +13,8 @@ module fb_clock_reset (
   output logic cfg_rst_n,
   output logic host_rst_n,
   output logic spi_rst_n,
-  output logic fifo_wr_rst_n
+  output logic fifo_wr_rst_n,
+  output logic fifo_wr_ready
 );
 
   // clock muxes
@@ -71,6 +72,14 @@ module fb_clock_reset (
     .test_mode (test_mode),
     .sync_rst_n(fifo_wr_rst_n)
   );
+
+  // The write side's reset is asserted asynchronously, so in the clk_core cycles in which it
+  // spreads over the pointers and the restart flag their outputs are not defined. CTRL.host_reset
+  // starts it from a clk_core register while the datapath keeps running, and the register's own
+  // output marks the write side as not ready from the edge that sets it, ahead of the clear,
+  // until the write side is released. A reset from rst_n or the datapath reset also clears the
+  // registers that use this signal.
+  assign fifo_wr_ready = fifo_wr_rst_n & (test_mode | ~host_soft_reset);
 
   // the spi side takes the pin and is released by spi_csn, because spi_sclk stops between transfers
   assign spi_rst_n = rst_n;

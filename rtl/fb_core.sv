@@ -40,6 +40,7 @@ module fb_core #(
   logic host_rst_n;
   logic spi_rst_n;
   logic fifo_wr_rst_n;
+  logic fifo_wr_ready;
   logic core_soft_reset;
   logic host_soft_reset;
 
@@ -57,7 +58,8 @@ module fb_core #(
     .cfg_rst_n      (cfg_rst_n),
     .host_rst_n     (host_rst_n),
     .spi_rst_n      (spi_rst_n),
-    .fifo_wr_rst_n  (fifo_wr_rst_n)
+    .fifo_wr_rst_n  (fifo_wr_rst_n),
+    .fifo_wr_ready  (fifo_wr_ready)
   );
 
   // spi and registers
@@ -142,6 +144,7 @@ module fb_core #(
     .ev_rx_error    (ev_rx_error),
     .ev_trigger     (ev_trigger),
     .ev_profile_done(ev_profile_done),
+    .fifo_ready     (fifo_wr_ready),
     .fifo_level     (fifo_level)
   );
 
@@ -366,6 +369,7 @@ module fb_core #(
     .end_valid   (end_valid),
     .end_flags   (end_flags),
     .end_columns (end_columns),
+    .fifo_ready  (fifo_wr_ready),
     .fifo_full   (fifo_full),
     .fifo_restart(fifo_restart),
     .restart_ack (restart_ack),

@@ -10,6 +10,7 @@ module fb_format (
   input  logic [4:0]  end_flags,
   input  logic [11:0] end_columns,
 
+  input  logic        fifo_ready,
   input  logic        fifo_full,
   input  logic        fifo_restart,
   output logic        restart_ack,
@@ -73,13 +74,23 @@ module fb_format (
   logic profile_restart;
   logic discarding;
 
-  assign overflow = wr_en & fifo_full;
-  assign restart_needed = overflow_pending | overflow | fifo_restart;
+  // While the write side is not ready its full and restart flags are being cleared or held in
+  // reset, so they are not read: it takes no word and counts as restarting. A profile that
+  // starts then is discarded whole, and the first start once it is ready carries the restart.
+  logic full_seen;
+  logic restart_seen;
+  logic accepted_start;
+
+  assign full_seen = fifo_full & fifo_ready;
+  assign restart_seen = fifo_restart | ~fifo_ready;
+  assign overflow = wr_en & full_seen;
+  assign restart_needed = overflow_pending | overflow | restart_seen;
   assign profile_start = pt_valid & pt_first;
-  assign discarding = restart_needed & ~profile_start;
+  assign accepted_start = profile_start & fifo_ready;
+  assign discarding = restart_needed & ~accepted_start;
 
   // the fifo clears its flag on this edge and keeps the next point of the profile
-  assign restart_ack = profile_start & fifo_restart;
+  assign restart_ack = accepted_start & fifo_restart;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin

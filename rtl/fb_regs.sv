@@ -38,6 +38,7 @@ module fb_regs (
   input  logic        ev_rx_error,
   input  logic        ev_trigger,
   input  logic        ev_profile_done,
+  input  logic        fifo_ready,
   input  logic [6:0]  fifo_level
 );
 
@@ -163,7 +164,8 @@ module fb_regs (
         dropped_profiles <= dropped_profiles + 8'd1;
       end
 
-      if (fifo_level > fifo_peak) begin
+      // the level is not read while the write side is not ready, as its reset is spreading
+      if (fifo_ready && fifo_level > fifo_peak) begin
         fifo_peak <= fifo_level;
       end
 
