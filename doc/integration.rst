@@ -58,7 +58,7 @@ requirement from *Fogbank-LTP interface*, section Port timing.
      - in
      - north
      - sg13g2_IOPadIn
-     - up to 10 MHz, mode 0, idles low
+     - up to 10 MHz, mode 0, high and low for at least 50 ns each, idles low
    * - ``spi_csn``, ``spi_mosi``
      - in
      - north
@@ -210,9 +210,10 @@ released by the next fall of ``spi_csn`` instead.
      - as above
      - the receiver alone, through ``rx_rst_n``
 
-The 100 ns cover the slowest release that ``rst_n`` starts, which is the host
-synchronizer followed by the FIFO write side (59.5 ns). Shorter pulses are
-outside the specification and are not verified.
+The 100 ns cover the slowest release that ``rst_n`` starts, which is the
+datapath reset synchronizer, then the host synchronizer and then the FIFO write
+side (about 79 ns). Shorter pulses are outside the specification and are not
+verified.
 
 Test
 ----

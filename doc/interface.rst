@@ -149,7 +149,7 @@ max_capacitance of the kit's pads, so the pad pins are listed as board loads.
        it, on both edges, so a word is stable from 1.5 ns after one
        ``host_fclk`` edge to 1.5 ns before the next
    * - ``spi_sclk``
-     - up to 10 MHz, idles low
+     - up to 10 MHz, high and low for at least 50 ns each, idles low
    * - ``spi_mosi``, ``spi_csn``
      - 10 ns setup and 10 ns hold to the rising edge of ``spi_sclk``
    * - ``spi_miso``
@@ -326,7 +326,7 @@ read-only registers are ignored. Configuration registers are cleared only by
      - RX_STATUS
      - RO
      - live
-     - [0] rx_locked, [1] sweep busy
+     - [0] rx_locked, [1] sweep busy, 1 from the datapath reset until the sweep ends
    * - 0x11
      - PROFILES_LO
      - RO
@@ -395,7 +395,8 @@ later.
      - a profile ended after 16 cycles without an accepted column
    * - 4
      - overlong
-     - a column without ``rx_sop`` after a profile that ended at index 2,047
+     - a column without ``rx_sop`` after a profile that ended at index 2,047,
+       before the next presented column with ``rx_sop``, accepted or not
    * - 5
      - rx_error
      - an accepted column with ``rx_error`` set
@@ -446,9 +447,9 @@ rising edge after the fall of ``spi_csn``.
 
 A write takes effect after clock 16 and a read samples its register after
 clock 8. ``spi_miso`` returns to 0 after the falling edge of clock 24 and stays
-0 while ``spi_csn`` is high. Clocks beyond the end of a frame are ignored. A
-transfer that ends before clock 16 of a write, or before clock 8 of a read, has
-no effect.
+0 while ``spi_csn`` is high and through a transfer that the slave ignores.
+Clocks beyond the end of a frame are ignored. A transfer that ends before clock
+16 of a write, or before clock 8 of a read, has no effect.
 
 Host words
 ----------

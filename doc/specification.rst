@@ -457,7 +457,7 @@ check. The status and position columns give the output point when h = 0.
      - 0
      - 0
 
-A COAST whose new miss count (``misses + 1``) reaches ``miss_limit`` becomes a
+A COAST whose new miss count (``misses + 1``) is at least ``miss_limit`` becomes a
 RETIRE, with status 5 and position 0. Status 6 is not used, and status 7 marks
 trailer words. The output point is ``{status[2:0], position[12:0]}`` of
 hypothesis 0. Columns with ``rx_error`` set flow through the pipe like any
@@ -510,7 +510,7 @@ counted while the datapath is in reset.
 STATUS.rx_error is set by an accepted column with ``rx_error`` set.
 STATUS.overlong is set by a presented column that arrives while ``rx_locked``
 is 1, without ``rx_sop``, after a profile that ended at index 2,047 and before
-the next start.
+the next presented column with ``rx_sop``, accepted or not.
 
 Profile end
 ~~~~~~~~~~~
@@ -553,7 +553,8 @@ sets a pending flag. The next accepted profile start takes the flag, which sets
 STATUS.trigger and the trigger flag of that profile's trailer. A trigger edge
 detected in the same cycle as an accepted start marks the profile after it.
 Several trigger edges before one start mark that profile once. The datapath
-reset clears the pending flag.
+reset clears the pending flag. A trigger that is high when the datapath reset
+ends counts as a rising edge.
 
 State memory
 ------------
@@ -849,11 +850,13 @@ Minimum lengths
 flop that ``rst_n`` clears takes its reset value without a clock edge, and the
 synchronizers then hold each domain for two edges of its clock after
 ``rst_n`` rises. The minimum is chosen so that the reset also spans the slowest
-clocked release that it starts. The host reset synchronizer takes two
-``host_clk`` periods (40 ns), and the FIFO write side, which the cross-reset
-holds until the host side is out of reset, follows two core cycles later, 59.5
-ns in all. 100 ns covers this with margin and is ten core cycles, as many as the
-edges from the receiver pins to the FIFO. The SPI side needs no minimum
+clocked release that it starts. The host reset synchronizer waits for the
+datapath reset, which leaves reset two core cycles after ``rst_n`` rises, and
+then takes two ``host_clk`` periods (40 ns). The FIFO write side, which the
+cross-reset holds until the host side is out of reset, follows two core cycles
+later, about 79 ns in all. CTRL.core_reset starts the same chain. 100 ns covers
+this with margin and is ten core cycles, as many as the edges from the receiver
+pins to the FIFO. The SPI side needs no minimum
 length, because it is cleared asynchronously and released by the next fall of
 ``spi_csn``. Shorter pulses clear the same flops, but they are outside the
 specification and are not verified.
@@ -861,7 +864,7 @@ specification and are not verified.
 The soft resets are register bits. A bit is set by one SPI write and cleared by
 the next, and the second write completes at least 16 ``spi_sclk`` periods after
 the first, so each soft reset lasts at least 1.6 us, more than 160 core cycles. That is
-far more than the 59.5 ns that the FIFO cross-reset needs. A FIFO-side reset
+far more than the 79 ns of the longest release chain. A FIFO-side reset
 lasts as long as the reset that causes it.
 
 Ports during reset
