@@ -840,8 +840,12 @@ shift logic, which is released by ``spi_csn`` as described above.
      - everything outside the FIFO
 
 A reset of either FIFO side is asserted asynchronously into the other side and
-released there through that side's synchronizer. ``rx_rst_n`` is low while
-the datapath is in reset or RX_CTRL.rx_reset is 1.
+released there through that side's synchronizer. The write side's level and
+flags are not defined while its reset spreads, so from the edge that sets
+CTRL.host_reset until the write side is released, fb_format reads the FIFO as
+restarting and not full and FIFO_PEAK holds. A profile that starts in that
+time, the cycle of the release included, is discarded whole. ``rx_rst_n`` is
+low while the datapath is in reset or RX_CTRL.rx_reset is 1.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

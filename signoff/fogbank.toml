@@ -62,7 +62,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "the spi side takes rst_n without a synchronizer because spi_sclk stops between transfers; spi_sclk is idle while rst_n rises, and the shift logic then stays in reset until the fall of spi_csn sets armed"
+reason = "the spi side takes rst_n without a synchronizer because spi_sclk stops between transfers. Until the fall of spi_csn sets armed, the shift logic stays in reset with bit_count at 0, which keeps read_request, write_request and load_response low, and the register file's reset holds the acknowledge into its synchronizer at 0, so every other spi flop that rst_n releases has its reset value at its input whatever spi_sclk does. armed is clocked only by that fall, so a transfer that starts as rst_n rises is either taken or ignored"
 
 [[crossing]]
 scheme = "reset"
@@ -80,7 +80,7 @@ reason = "host soft reset and datapath reset from clk_core, asserted into the ho
 scheme = "reset"
 from = ["u_core.u_clock_reset.u_host_reset.second_stage"]
 modes = ["func"]
-reason = "host side reset, asserted into the fifo write side reset synchronizer and released by it, so both fifo sides clear together"
+reason = "host side reset, asserted into the fifo write side reset synchronizer and released by it, so both fifo sides clear together. While the clear spreads over the write side, fifo_wr_ready is already low from the host_soft_reset edge or the datapath reset holds the clk_core registers that read the level and flags"
 
 [[crossing]]
 scheme = "synchroniser"
