@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import chip_sources
+from chip_sources import ELABORATED, ROOT, SourceError, run
+
+HERE = Path(__file__).resolve().parent
+FIFO_FILE = "rtl/fb_out_fifo.sv"
+
+# sweep points, each a core edge counted from the one that sets
+# CTRL.host_reset and the time in ps by which the write pointer's clear
+# comes ahead of it
+EDGES = [1, 2, 3]
+LEADS = [50, 200, 350, 1000]
+SKEW_PS = 300
+RUN_TIMEOUT = 300
+
+POINT = re.compile(r"^BRANCH POINT edge (\d+) lead (-?[\d.]+) skew ([\d.]+) delay ([\d.]+) ([\d.]+)$", re.M)
+STATE = re.compile(r"^BRANCH STATE write_pointer (\d+) read_pair (\d+) level (\d+) level_before (\d+)$", re.M)
+RESULT = re.compile(r"^BRANCH RESULT peak (\d+) status ([0-9a-f]{2}) irq ([01])$", re.M)
+
+WRITE_SIDE_RESET = re.compile(r"negedge fifo_wr_rst_n\)(\s*begin\s*)if \(!fifo_wr_rst_n\)")
+READ_PAIR_SYNC = re.compile(r"(u_read_pair_sync \([^;]*?\.rst_n\s*\()fifo_wr_rst_n(\s*\))")
+PORT_LIST_END = re.compile(r"^\);\n", re.M)
+
+DELAYED_RESETS = """
+  // write side reset with its assertion delayed, set by the testbench
+  realtime pointer_reset_delay;
+  realtime read_pair_reset_delay;
+  wire     pointer_reset_n;
+  wire     read_pair_reset_n;
+
+  assign #(0, pointer_reset_delay) pointer_reset_n = fifo_wr_rst_n;
+  assign #(0, read_pair_reset_delay) read_pair_reset_n = fifo_wr_rst_n;
+"""
+
+
+def delay_write_side_reset(text):
+    # The write pointer, write_gray and the restart flag take one delayed
+    # copy of fifo_wr_rst_n, u_read_pair_sync the other. Any use of the reset
+    # that is not one of these fails the edit, as it would escape the delay.
+    text, pointer_count = WRITE_SIDE_RESET.subn(r"negedge pointer_reset_n)\1if (!pointer_reset_n)", text)
+    text, sync_count = READ_PAIR_SYNC.subn(r"\1read_pair_reset_n\2", text)
+    text, port_count = PORT_LIST_END.subn(lambda match: match.group(0) + DELAYED_RESETS, text, count=1)
+    remaining = len(re.findall(r"\bfifo_wr_rst_n\b", text))
+    if (pointer_count, sync_count, port_count, remaining) != (2, 1, 1, 3):
+        raise SourceError(f"{FIFO_FILE} is not as expected: {pointer_count} of 2 write-side reset blocks, "
+                          f"{sync_count} of 1 read-pair synchronizer resets, {port_count} of 1 port lists, "
+                          f"{remaining} of 3 other uses of fifo_wr_rst_n")
+    return "`timescale 1ns/1ps\n" + text
+
+
+def run_point(image, out, edge, lead):
+    log = out / f"sim_edge{edge}_lead{lead}.log"
+    try:
+        status = run(["vvp", "-n", str(image), f"+edge={edge}", f"+lead_ps={lead}", f"+skew_ps={SKEW_PS}"], log,
+                     timeout=RUN_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        return {"edge": edge, "lead": lead, "error": f"no end within {RUN_TIMEOUT} s (see {log})"}
+    text = log.read_text()
+    point, state, result = POINT.search(text), STATE.search(text), RESULT.search(text)
+    setup = re.findall(r"^BRANCH SETUP (.*)$", text, re.M)
+    if status != 0 or "BRANCH DONE" not in text.splitlines() or setup or not (point and state and result):
+        reason = "; ".join(setup) or "simulation did not finish or gave no result"
+        return {"edge": edge, "lead": lead, "error": f"{reason} (see {log})"}
+    return {
+        "edge": edge, "lead": lead,
+        "measured_lead": float(point.group(2)), "delay": float(point.group(4)),
+        "write_pointer": int(state.group(1)), "read_pair": int(state.group(2)),
+        "level_before": int(state.group(4)),
+        "peak": int(result.group(1)), "status": int(result.group(2), 16), "irq": result.group(3) == "1",
+    }
+
+
+def judge(point):
+    if "error" in point:
+        return [point["error"]]
+    faults = []
+    if point["peak"] > min(point["level_before"], 64):
+        faults.append(f"FIFO_PEAK {point['peak']} above the level {point['level_before']} before the reset")
+    if point["status"] & 0x01:
+        faults.append(f"STATUS {point['status']:02x} with fifo_overflow")
+    if point["irq"]:
+        faults.append("irq rose with IRQ_ENABLE.fifo_overflow")
+    return faults
+
+
+def table(points):
+    header = ["edge", "lead ns", "delay ns", "write ptr", "read pair", "level", "FIFO_PEAK", "STATUS", "irq", "result"]
+    rows = []
+    for point in points:
+        faults = judge(point)
+        if "error" in point:
+            rows.append([str(point["edge"]), f"{point['lead'] / 1000:.3f}"] + ["-"] * 7 + ["FAIL"])
+            continue
+        rows.append([str(point["edge"]), f"{point['measured_lead']:.3f}", f"{point['delay']:.3f}",
+                     str(point["write_pointer"]), str(point["read_pair"]), str(point["level_before"]),
+                     str(point["peak"]), f"{point['status']:02x}", "1" if point["irq"] else "0",
+                     "FAIL" if faults else "pass"])
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="host reset with a late write-side reset branch, in Icarus")
+    parser.add_argument("out", nargs="?", default="build/reset_branch", help="report folder")
+    parser.add_argument("--num-hyp", type=int, default=int(os.environ.get("NUM_HYP", "2")))
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="simulate COPY in place of the design file FILE")
+    parser.add_argument("--jobs", type=int, default=2)
+    args = parser.parse_args()
+
+    started = time.monotonic()
+    out = (ROOT / args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    failures = []
+    summary = []
+
+    def finish():
+        verdict = "FAIL" if failures else "PASS"
+        summary.append(f"run time {time.monotonic() - started:.0f} s")
+        lines = summary + [f"fail: {failure}" for failure in failures] + [f"RESET BRANCH {verdict}"]
+        (out / "reset_branch.rpt").write_text("\n".join(lines) + "\n")
+        print(f"report: {out / 'reset_branch.rpt'}")
+        print("\n".join(lines))
+        sys.exit(1 if failures else 0)
+
+    try:
+        design = chip_sources.read_design()
+        replacements = chip_sources.parse_replacements(args.replace, design, summary)
+        sources = chip_sources.write_sources(out, design, args.num_hyp, replacements,
+                                             {FIFO_FILE: delay_write_side_reset})
+    except (SourceError, OSError, RuntimeError, subprocess.CalledProcessError) as error:
+        failures.append(str(error))
+        finish()
+
+    image = out / "reset_branch.vvp"
+    status = chip_sources.compile_bench(sources, HERE / "reset_branch_tb.sv", "reset_branch_tb", args.num_hyp, image,
+                                        out / "compile.log")
+    if status != 0:
+        failures.append(f"iverilog failed (see {out / 'compile.log'})")
+        finish()
+
+    sweep = [(edge, lead) for edge in EDGES for lead in LEADS]
+    with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 2))) as pool:
+        points = list(pool.map(lambda point: run_point(image, out, *point), sweep))
+
+    summary.append(f"NUM_HYP {args.num_hyp}, elaborated by Yosys: {', '.join(ELABORATED)}")
+    summary.append(f"read-pair synchronizer cleared {SKEW_PS / 1000:.3f} ns after the write pointer")
+    summary += table(points)
+    for point in points:
+        for fault in judge(point):
+            failures.append(f"edge {point['edge']}, lead {point['lead'] / 1000:.3f} ns: {fault}")
+    finish()
+
+
+if __name__ == "__main__":
+    main()
