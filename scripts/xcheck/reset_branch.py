@@ -15,14 +15,19 @@ HERE = Path(__file__).resolve().parent
 FIFO_FILE = "rtl/fb_out_fifo.sv"
 
 # sweep points, each a core edge counted from the one that sets
-# CTRL.host_reset and the time in ps by which the write pointer's clear
+# CTRL.host_reset and the time in ps by which the first of the two clears
 # comes ahead of it
 EDGES = [1, 2, 3]
 LEADS = [50, 200, 350, 1000]
-SKEW_PS = 300
+
+# The read pair's clear less the write pointer's, in ps. Both orders are
+# swept because a core edge between the two clears gives a false level in
+# either one.
+SKEWS_PS = [300, -300]
 RUN_TIMEOUT = 300
 
-POINT = re.compile(r"^BRANCH POINT edge (\d+) lead (-?[\d.]+) skew ([\d.]+) delay ([\d.]+) ([\d.]+)$", re.M)
+POINT = re.compile(r"^BRANCH POINT edge (\d+) skew (-?[\d.]+) lead (-?[\d.]+) (-?[\d.]+) "
+                   r"delay (-?[\d.]+) (-?[\d.]+)$", re.M)
 STATE = re.compile(r"^BRANCH STATE write_pointer (\d+) read_pair (\d+) level (\d+) level_before (\d+)$", re.M)
 RESULT = re.compile(r"^BRANCH RESULT peak (\d+) status ([0-9a-f]{2}) irq ([01])$", re.M)
 
@@ -57,22 +62,27 @@ def delay_write_side_reset(text):
     return "`timescale 1ns/1ps\n" + text
 
 
-def run_point(image, out, edge, lead):
-    log = out / f"sim_edge{edge}_lead{lead}.log"
+def first_cleared(skew):
+    return "write pointer" if skew >= 0 else "read pair"
+
+
+def run_point(image, out, skew, edge, lead):
+    log = out / f"sim_{first_cleared(skew).replace(' ', '_')}_first_edge{edge}_lead{lead}.log"
+    sweep_point = {"skew": skew, "edge": edge, "lead": lead}
     try:
-        status = run(["vvp", "-n", str(image), f"+edge={edge}", f"+lead_ps={lead}", f"+skew_ps={SKEW_PS}"], log,
+        status = run(["vvp", "-n", str(image), f"+edge={edge}", f"+lead_ps={lead}", f"+skew_ps={skew}"], log,
                      timeout=RUN_TIMEOUT)
     except subprocess.TimeoutExpired:
-        return {"edge": edge, "lead": lead, "error": f"no end within {RUN_TIMEOUT} s (see {log})"}
+        return {**sweep_point, "error": f"no end within {RUN_TIMEOUT} s (see {log})"}
     text = log.read_text()
     point, state, result = POINT.search(text), STATE.search(text), RESULT.search(text)
     setup = re.findall(r"^BRANCH SETUP (.*)$", text, re.M)
     if status != 0 or "BRANCH DONE" not in text.splitlines() or setup or not (point and state and result):
         reason = "; ".join(setup) or "simulation did not finish or gave no result"
-        return {"edge": edge, "lead": lead, "error": f"{reason} (see {log})"}
+        return {**sweep_point, "error": f"{reason} (see {log})"}
     return {
-        "edge": edge, "lead": lead,
-        "measured_lead": float(point.group(2)), "delay": float(point.group(4)),
+        **sweep_point,
+        "pointer_lead": float(point.group(3)), "read_pair_lead": float(point.group(4)),
         "write_pointer": int(state.group(1)), "read_pair": int(state.group(2)),
         "level_before": int(state.group(4)),
         "peak": int(result.group(1)), "status": int(result.group(2), 16), "irq": result.group(3) == "1",
@@ -93,14 +103,19 @@ def judge(point):
 
 
 def table(points):
-    header = ["edge", "lead ns", "delay ns", "write ptr", "read pair", "level", "FIFO_PEAK", "STATUS", "irq", "result"]
+    header = ["first", "edge", "ptr clear ns", "pair clear ns", "write ptr", "read pair", "level", "FIFO_PEAK",
+              "STATUS", "irq", "result"]
     rows = []
     for point in points:
         faults = judge(point)
+        first = first_cleared(point["skew"])
         if "error" in point:
-            rows.append([str(point["edge"]), f"{point['lead'] / 1000:.3f}"] + ["-"] * 7 + ["FAIL"])
+            leads = [f"{point['lead'] / 1000:.3f}", "-"]
+            if point["skew"] < 0:
+                leads.reverse()
+            rows.append([first, str(point["edge"])] + leads + ["-"] * 6 + ["FAIL"])
             continue
-        rows.append([str(point["edge"]), f"{point['measured_lead']:.3f}", f"{point['delay']:.3f}",
+        rows.append([first, str(point["edge"]), f"{point['pointer_lead']:.3f}", f"{point['read_pair_lead']:.3f}",
                      str(point["write_pointer"]), str(point["read_pair"]), str(point["level_before"]),
                      str(point["peak"]), f"{point['status']:02x}", "1" if point["irq"] else "0",
                      "FAIL" if faults else "pass"])
@@ -148,16 +163,20 @@ def main():
         failures.append(f"iverilog failed (see {out / 'compile.log'})")
         finish()
 
-    sweep = [(edge, lead) for edge in EDGES for lead in LEADS]
+    sweep = [(skew, edge, lead) for skew in SKEWS_PS for edge in EDGES for lead in LEADS]
     with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 2))) as pool:
         points = list(pool.map(lambda point: run_point(image, out, *point), sweep))
 
     summary.append(f"NUM_HYP {args.num_hyp}, elaborated by Yosys: {', '.join(ELABORATED)}")
-    summary.append(f"read-pair synchronizer cleared {SKEW_PS / 1000:.3f} ns after the write pointer")
+    leads = ", ".join(f"{lead / 1000:.3f}" for lead in LEADS)
+    skews = ", ".join(f"{skew / 1000:.3f}" for skew in sorted({abs(skew) for skew in SKEWS_PS}))
+    summary.append(f"the branch cleared first is {leads} ns ahead of the core edge and the other {skews} ns later")
+    summary.append("the clear columns are in ns ahead of that core edge, negative after it")
     summary += table(points)
     for point in points:
         for fault in judge(point):
-            failures.append(f"edge {point['edge']}, lead {point['lead'] / 1000:.3f} ns: {fault}")
+            failures.append(f"{first_cleared(point['skew'])} first, edge {point['edge']}, "
+                            f"lead {point['lead'] / 1000:.3f} ns: {fault}")
     finish()
 
 

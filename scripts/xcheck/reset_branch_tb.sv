@@ -81,9 +81,12 @@ module reset_branch_tb;
   );
 
   // sweep point
+  // skew_ps is the read pair's clear less the write pointer's, and lead_ps
+  // belongs to whichever of the two lands first.
   int      target_edge;
   int      lead_ps;
   int      skew_ps;
+  realtime first_delay;
   realtime pointer_delay;
   realtime read_pair_delay;
 
@@ -93,7 +96,8 @@ module reset_branch_tb;
       $display("BRANCH SETUP no +edge, +lead_ps or +skew_ps");
       $finish;
     end
-    pointer_delay = target_edge * CORE_PERIOD - lead_ps / 1000.0;
+    first_delay = target_edge * CORE_PERIOD - lead_ps / 1000.0;
+    pointer_delay = skew_ps >= 0 ? first_delay : first_delay - skew_ps / 1000.0;
     read_pair_delay = pointer_delay + skew_ps / 1000.0;
     dut.u_core.u_fifo.pointer_reset_delay = pointer_delay;
     dut.u_core.u_fifo.read_pair_reset_delay = read_pair_delay;
@@ -133,6 +137,7 @@ module reset_branch_tb;
   bit         pointer_cleared = 1'b0;
   bit         read_pair_cleared = 1'b0;
   bit         edge_seen = 1'b0;
+  int         edges_after_set = 0;
   realtime    set_time;
   realtime    pointer_clear_time;
   realtime    read_pair_clear_time;
@@ -156,9 +161,12 @@ module reset_branch_tb;
       if (!$isunknown(last_level) && last_level > level_before)
         level_before = last_level;
     end
-    if (pointer_cleared && !edge_seen) begin
-      edge_seen = 1'b1;
-      edge_time = $realtime;
+    if (set_seen && !edge_seen) begin
+      edges_after_set++;
+      if (edges_after_set == target_edge) begin
+        edge_seen = 1'b1;
+        edge_time = $realtime;
+      end
     end
   end
 
@@ -248,7 +256,9 @@ module reset_branch_tb;
   logic [7:0] status;
   logic [15:0] host_reset_write;
   logic miso;
-  realtime lead;
+  realtime pointer_lead;
+  realtime read_pair_lead;
+  realtime first_lead;
 
   initial begin
     #1.0 rst_n = 1'b0;
@@ -289,6 +299,8 @@ module reset_branch_tb;
     #(HOST_RESET_TIME);
     if (!set_seen || !pointer_cleared || !read_pair_cleared)
       setup_fail("CTRL.host_reset did not clear the write side");
+    if (!edge_seen)
+      setup_fail($sformatf("no core edge %0d after the one that set CTRL.host_reset", target_edge));
     spi_write(ADDR_CTRL, CTRL_ENABLE);
     #(HOST_RESET_TIME);
     if (dut.u_core.fifo_wr_rst_n !== 1'b1)
@@ -299,13 +311,15 @@ module reset_branch_tb;
       irq_rose = 1'b1;
 
     // sweep point as requested, and a FIFO state in which a late clear shows
-    lead = edge_time - pointer_clear_time;
-    if (set_seen && pointer_cleared && edge_seen) begin
-      if (lead < lead_ps / 1000.0 - 0.0005 || lead > lead_ps / 1000.0 + 0.0005)
-        setup_fail($sformatf("clear %.3f ns before a core edge", lead));
+    pointer_lead = edge_time - pointer_clear_time;
+    read_pair_lead = edge_time - read_pair_clear_time;
+    first_lead = skew_ps >= 0 ? pointer_lead : read_pair_lead;
+    if (set_seen && pointer_cleared && read_pair_cleared && edge_seen) begin
+      if (first_lead < lead_ps / 1000.0 - 0.0005 || first_lead > lead_ps / 1000.0 + 0.0005)
+        setup_fail($sformatf("first clear %.3f ns before the core edge", first_lead));
       if (edge_time - set_time < target_edge * CORE_PERIOD - 0.0005
           || edge_time - set_time > target_edge * CORE_PERIOD + 0.0005)
-        setup_fail($sformatf("clear before the core edge %.3f ns after the setting edge", edge_time - set_time));
+        setup_fail($sformatf("core edge %.3f ns after the setting edge", edge_time - set_time));
       if (read_pair_clear_time - pointer_clear_time < skew_ps / 1000.0 - 0.0005
           || read_pair_clear_time - pointer_clear_time > skew_ps / 1000.0 + 0.0005)
         setup_fail($sformatf("read pair cleared %.3f ns after the write pointer",
@@ -315,8 +329,8 @@ module reset_branch_tb;
                              set_read_pair, set_level, set_wr_en, level_before));
     end
 
-    $display("BRANCH POINT edge %0d lead %.3f skew %.3f delay %.3f %.3f", target_edge, lead, skew_ps / 1000.0,
-             pointer_clear_time - set_time, read_pair_clear_time - set_time);
+    $display("BRANCH POINT edge %0d skew %.3f lead %.3f %.3f delay %.3f %.3f", target_edge, skew_ps / 1000.0,
+             pointer_lead, read_pair_lead, pointer_clear_time - set_time, read_pair_clear_time - set_time);
     $display("BRANCH STATE write_pointer %0d read_pair %0d level %0d level_before %0d", set_write_pointer,
              set_read_pair, set_level, level_before);
     $display("BRANCH RESULT peak %0d status %02h irq %0d", peak, status, irq_rose);
