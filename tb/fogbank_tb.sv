@@ -1930,6 +1930,153 @@ module fogbank_tb;
     $display("FIFO transfer sweep: 16 releases, %0d failures", errors - failures);
   endtask
 
+  // host words from first on, host_frame marked by a star
+  function automatic string host_words_text(int first);
+    string text;
+    text = "";
+    for (int i = first; i < host_words.size(); i++)
+      text = {text, i == first ? "" : " ", host_words[i].word[16] ? "*" : "",
+              $sformatf("%04h", host_words[i].word[15:0])};
+    return text == "" ? "none" : text;
+  endfunction
+
+  // The host words from mark on must form whole profiles, each a first point with
+  // host_frame set, its other points, T0, and T1 with the point count.
+  function automatic bit split_profiles(string label, int mark, ref int points [$], ref bit restarts [$]);
+    int first;
+    int count;
+    points.delete();
+    restarts.delete();
+    first = mark;
+    while (first < host_words.size()) begin
+      if (!host_words[first].word[16]) begin
+        fail($sformatf("%s: host words %s, word %0d lies outside a profile", label, host_words_text(mark), first - mark));
+        return 1'b0;
+      end
+      count = 1;
+      while (first + count < host_words.size() && !host_words[first + count].word[16]
+             && host_words[first + count].word[15:13] != 3'b111)
+        count++;
+      if (first + count + 1 >= host_words.size() || host_words[first + count].word[16:12] !== 5'b01110
+          || host_words[first + count + 1].word[16:12] !== 5'b01111) begin
+        fail($sformatf("%s: host words %s, a %0d-point profile without its trailer", label, host_words_text(mark), count));
+        return 1'b0;
+      end
+      if (host_words[first + count + 1].word[11:0] != 12'(count)) begin
+        fail($sformatf("%s: host words %s, T1 counts %0d columns for %0d points", label, host_words_text(mark),
+                       host_words[first + count + 1].word[11:0], count));
+        return 1'b0;
+      end
+      points.push_back(count);
+      restarts.push_back(host_words[first + count].word[4]);
+      first += count + 2;
+    end
+    return 1'b1;
+  endfunction
+
+  // Waits for a host_clk rise that lies lead to lead + 0.5 ns after a clk_core rise. The host
+  // edge moves by 0.47 ns against clk_core in each host period, so the window is always met.
+  task automatic wait_host_phase(real lead);
+    realtime since_core;
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge host_clk);
+      since_core = $realtime - edge_time[core_edge[7:0]];
+      if (since_core >= lead && since_core < lead + 0.5)
+        return;
+    end
+    fail($sformatf("no host_clk rise %0.1f ns after a clk_core rise in 1000 host periods", lead));
+  endtask
+
+  // The clearing write of CTRL.host_reset releases the FIFO write side through synchronizers
+  // in clk_core, host_clk and clk_core again, so the phase of host_clk is held fixed in each
+  // pass while the profile start steps over the release in core cycles. The two phases place
+  // the release one core cycle apart. The four-column profile may be discarded but must never
+  // reach the host in part, and the three-column one that follows must always arrive.
+  localparam int RELEASE_EARLY = 9;
+  localparam int RELEASE_LATE = 2;
+
+  task automatic sweep_profile_over_host_reset_release();
+    real host_leads [2] = '{0.3, 5.0};
+    line_queue_t lines;
+    word_queue_t first_words;
+    word_queue_t second_words;
+    word_queue_t expected;
+    int points [$];
+    bit restarts [$];
+    int mark;
+    int starts;
+    int failures;
+    string label;
+    $display("CASE CTRL.host_reset cleared in each core cycle around a profile start");
+    failures = errors;
+    starts = 0;
+    foreach (host_leads[p])
+      for (int offset = -RELEASE_EARLY; offset <= RELEASE_LATE; offset++) begin
+        label = $sformatf("profile start %0d cycles from spi_sclk edge 16 of the clearing write, host_clk %0.1f ns after clk_core",
+                          offset, host_leads[p]);
+        lines.delete();
+        first_words.delete();
+        second_words.delete();
+        expected.delete();
+        probe_lines(4, lines);
+        for (int i = 4; i < 44; i++)
+          lines.push_back({1'b1, 67'h0});
+        probe_lines(3, lines);
+
+        idle_cycles(40);
+        mark = host_words.size();
+        write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_HOST_RESET);
+        restart_pending = 1'b1;
+        probe_words(4, first_words);
+        probe_words(3, second_words);
+        #300;
+        forbid_valid("CTRL.host_reset is set");
+
+        // spi_csn falls just after a core edge, which fixes edge 16 of spi_sclk against clk_core
+        wait_host_phase(host_leads[p]);
+        @(posedge clk_core);
+        align_free();
+        fork
+          write_register(ADDR_CTRL, CTRL_ENABLE);
+          begin
+            #(SPI_HALF * 31);
+            allow_valid();
+          end
+          begin
+            // a line queued just after a falling edge is at the pins from two edges on
+            #(SPI_HALF * 31 + (offset - 2) * core_period);
+            @(negedge clk_core);
+            #1;
+            queue_lines(lines);
+          end
+        join
+        wait_lines_sent();
+        wait_quiet(60, 400);
+        starts++;
+
+        // either both profiles, or the second alone with the restart flag
+        if (!split_profiles(label, mark, points, restarts))
+          continue;
+        if (points.size() == 0) begin
+          fail($sformatf("%s: no profile reached the host", label));
+          continue;
+        end
+        if (!restarts[0])
+          fail($sformatf("%s: host words %s, first profile without the restart flag", label, host_words_text(mark)));
+        if (points[0] == 4) begin
+          foreach (first_words[i])
+            expected.push_back(first_words[i]);
+          foreach (second_words[i])
+            expected.push_back(second_words[i]);
+        end else begin
+          second_words[3][4] = 1'b1;
+          expected = second_words;
+        end
+        void'(compare_words(label, mark, expected));
+      end
+    $display("host reset release sweep: %0d profile starts, %0d failures", starts, errors - failures);
+  endtask
+
   // after a core reset the first workload profile must match the model's first profile
   task automatic first_profile_after_core_reset();
     bit found;
@@ -2066,6 +2213,7 @@ module fogbank_tb;
     host_reset_then_profile();
     reset_fifo_cross();
     reset_chip_mid_traffic(1'b1);
+    sweep_profile_over_host_reset_release();
     sweep_reset_over_spi_handover();
     sweep_reset_over_fifo_transfer();
     first_profile_after_core_reset();
