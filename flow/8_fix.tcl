@@ -149,46 +149,75 @@ close $channel
 repair_timing -hold -hold_margin 0.05
 report_checks -path_delay min -group_path_count 1 -format slack_only
 
-legalize $masters [dict create]
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports/8_fix_congestion.rpt
-puts "nets with changed pins: [unroute_changed $pins_before], nets without wires: [llength [unrouted_nets]]"
-route
-set antenna_nets [check_antennas -report_file $reports/8_fix_antennas.rpt]
-if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
-  check_placement
+# routing, fill and the final database
+proc finish {masters pins_before} {
+  global results reports rerouted block
+  legalize $masters [dict create]
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/8_fix_congestion.rpt
+  puts "nets with changed pins: [unroute_changed $pins_before], nets without wires: [llength [unrouted_nets]]"
   route
   set antenna_nets [check_antennas -report_file $reports/8_fix_antennas.rpt]
-}
-puts "antenna nets after the last repairs: $antenna_nets"
-puts "nets routed again: [dict size $rerouted]"
+  if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
+    check_placement
+    route
+    set antenna_nets [check_antennas -report_file $reports/8_fix_antennas.rpt]
+  }
+  puts "antenna nets after the last repairs: $antenna_nets"
+  puts "nets routed again: [dict size $rerouted]"
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-set unrouted [llength [unrouted_nets]]
-if {$unrouted > 0} {
-  error "$unrouted nets left without routes"
-}
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  set unrouted [llength [unrouted_nets]]
+  if {$unrouted > 0} {
+    error "$unrouted nets left without routes"
+  }
 
-# supply pins of the new cells
-global_connect
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+  # supply pins of the new cells
+  global_connect
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] unconnected"
+      }
     }
   }
-}
-rename_nets
+  rename_nets
 
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-extract_corners $results/final.odb $results/final 1
-set opens [exec python3 scripts/spef_opens.py $results/final_slow.spef]
-puts $opens
-if {![string match "*open nets: 0 of*" $opens]} {
-  error "open nets in the final database"
+  write_db $results/final.odb
+  write_def $results/final.def
+  write_verilog $results/final.v
+  extract_corners $results/final.odb $results/final 1
+  set opens [exec python3 scripts/spef_opens.py $results/final_slow.spef]
+  puts $opens
+  if {![string match "*open nets: 0 of*" $opens]} {
+    error "open nets in the final database"
+  }
 }
+finish $masters $pins_before
+
+# hold on the final extraction
+# The repair above sees the input's parasitics, and nets routed after it
+# change them (route-s: the clock branch clk_core_branch_2_1 was open at the
+# repair, and once routed again it made six host port registers miss hold by
+# up to 0.042 ns at fast). The repair runs again until hold is met.
+set round 0
+while {[set worst [worst_slack -min]] < 0.0} {
+  incr round
+  puts [format "hold before round %d: %.3f ns" $round $worst]
+  if {$round > 3} {
+    error "hold missed by [format %.3f $worst] ns after [expr {$round - 1}] rounds"
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  set pins_before [net_pins]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.05
+  finish $masters $pins_before
+}
+puts [format "hold in test mode on the final extraction: %.3f ns after %d more rounds" $worst $round]
 puts [format "last repairs: %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
