@@ -88,3 +88,10 @@ signoff-15,2026-12-25,b1de3d7,whole sign-off after the last repairs,0.072,,0.050
 handoff-4,2026-12-25,b1de3d7,hand-off views,,,,,,,make handoff on route-r: views written and read back (PASS)
 release-4,2026-12-25,b1de3d7,release run,0.072,,0.050,,27,632293,signoff --release on route-r: SIGNOFF FAIL (28 pass with record; routing and drc fail on their tool rows, which the release bars do not accept)
 antenna-strict-2,2026-12-25,fa4a432,kit antenna deck with drivers not counted,,,,,10,,route-r GDS: one gate (hold14312) at 201.9 against 200 on Metal3 and up (10 markers); the first attempt at b1de3d7 failed for want of its report (relative path)
+host-reset-1,2026-12-25,7211708..a81982e,RTL and own tests,,,,,,,FIFO write side marked not ready from the host_soft_reset edge to its release; bench sweep of a profile start over the release (24 starts) fails 2 on 53b1157 and passes on 7211708; make reset-branch (24 points) fails 10 on 53b1157 and passes on 7211708; two hand changes to the guard survive both tests
+route-s,2026-12-25,7211708..502bc35,final (ECO and last repairs),,,,42,0,628064,make gds from an empty build folder at 8 threads (7211708; 111 minutes); global routing overflow 11 and 42 after repair; the last-repair stage routed the open clock net clk_core_branch_2_1 again; its repair of hold on its own extraction added 26 buffers (502bc35) and reran with the GDS stage on a copy of the build folder
+signoff-16,2026-12-25,d897062,whole sign-off on route-s before the hold rounds,0.075,,-0.042,,27,627639,make signoff with --record: SIGNOFF FAIL; 25 pass; test-mode hold -0.042 ns fast in shift and capture at six host port registers after the open clock branch was routed again
+signoff-17,2026-12-25,502bc35,whole sign-off on route-s,0.075,,0.054,,27,628064,make signoff with --record: SIGNOFF OPEN; 26 pass; lock N/A outside the workspace; open routing (top_layer) and drc (27 receiver windows) on tool rows only
+handoff-5,2026-12-25,502bc35,hand-off views,,,,,,,make handoff on route-s: views written and read back (PASS)
+release-5,2026-12-25,502bc35,release run,0.075,,0.054,,27,628064,signoff --release on route-s: SIGNOFF FAIL (28 pass with lock and record; routing and drc fail on their tool rows, which the release bars do not accept)
+antenna-strict-3,2026-12-25,502bc35,kit antenna deck with drivers not counted,,,,,8,,route-s GDS: one gate (an input of _38735_) at 200.4 against 200 on Metal4 and up (8 markers)

@@ -9,7 +9,7 @@ point per column to the host over a 50 MHz DDR port. The core runs at
 and SPI registers for configuration. The chip is one flat level, `fogbank`,
 inside a 72-pad ring.
 
-![routed layout of route-r](runs/routed.png)
+![routed layout of route-s](runs/routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes for chip integration, the
@@ -19,19 +19,21 @@ them are in `doc/design_review.rst`.
 
 ## Targets and results
 
-**The design is not signed off.** Release 1.1 is declared on route-r at
-commit b1de3d7 (records in `runs/route-r.rst` and `runs/board-1.rst`);
-release 1.0 was route-j at f868eba. The sign-off command ends in SIGNOFF
-OPEN on route-r, not SIGNOFF PASS. route-r is one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at
-550e4b9; its ECO stage left an open clock trunk, three antenna nets, three
-pins over their slew or capacitance limits and six test-mode hold misses
-(signoff-14). The last-repair stage (`flow/8_fix.tcl`) was added at b1de3d7,
-and `make signoff SIGNOFF_FLAGS=--record` in the same clone reran only that
-stage, the GDS stage and sign-off, since every earlier stage's inputs were
-unchanged. Its sign-off, signoff-15, passes 27 checks, electrical among
-them, and is open on two 'tool:' items only, each with an own check that
-stands in:
+**The design is not signed off.** Release 1.2 is declared on route-s at
+commit 502bc35 (records in `runs/route-s.rst` and `runs/host-reset-1.rst`);
+release 1.1 was route-r at b1de3d7 and release 1.0 route-j at f868eba.
+Release 1.2 carries the mend of the FIFO write side's reset from
+CTRL.host_reset: a profile that starts as the write side leaves reset is
+discarded whole instead of reaching the host as its first point alone, and
+FIFO_PEAK and STATUS.fifo_overflow no longer take the level while the reset
+spreads. The sign-off command ends in SIGNOFF OPEN on route-s, not SIGNOFF
+PASS. route-s is `make gds` from an empty build folder in a fresh clone at
+7211708, with sign-off at d897062 (signoff-16), which failed on test-mode
+hold after the last-repair stage. That stage now repairs hold again on its
+own final extraction (502bc35), and make reran only that stage, the GDS
+stage and sign-off, since every earlier stage's inputs were unchanged. Its
+sign-off, signoff-17, passes 26 checks and is open on two 'tool:' items
+only, each with an own check that stands in:
 
 - routing `top_layer`: the 48 pad nets' ports lie on TopMetal2 over their
   bond pads, and no wire of any signal net is above Metal5 (`make
@@ -42,37 +44,41 @@ stands in:
   it; the least density that the receiver must hold in each window is in
   `doc/integration.rst`, section Fill and density).
 
-It wrote `runs/signoff.csv`. The release run on route-r (`signoff run
---release`) fails on these two items, as its bars allow nothing open. The
-table gives route-r and signoff-15 unless it names another run.
+signoff-17 ran in a clone outside the project's workspace, where the lock
+check has nothing to compare with and reads N/A; in the checkout it passes
+(`make bench`, 2 of 2). It wrote `runs/signoff.csv`. The release
+run on route-s (`signoff run --release`, release-5) fails on these two
+items, as its bars allow nothing open; its other 28 checks pass, lock and
+record among them.
+The table gives route-s and signoff-17 unless it names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-15, bench workload |
-| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-15 |
-| FIFO peak occupancy | within 64 | 55 | signoff-15 |
-| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 | signoff-15, `runs/mutants.rst` |
-| Cells | about 32,000 | 31,305 synthesized in all (25,970 logic cells) | signoff-15 |
-| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-15 |
-| Utilization | 52% of the free core | 53.1% routed (1.191 mm2 free core) | route-r |
-| Global routing before detailed routing | no overflow | 0 (placement check), 4 after the routing stage's repair | route-r |
-| Setup, slow, 5% OCV, every mode | met | met, +0.072 ns worst | signoff-15 |
-| Hold, fast and slow, every mode | met | met, +0.050 ns worst | signoff-15 |
-| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.265 ns late, rx_clk 0.946 ns (slow SPEF with sign-off's factor) | route-r |
-| Clock skew | 0.8 ns | 0.410 ns | route-r |
-| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-15 |
-| Host DDR clock leaves | within 50 ps (own target) | 0.030 ns rising, 0.025 ns falling at slow | route-r |
-| Host port | each pad within 1.5 ns of host_fclk | 0.824 ns at slow against a 0.9 ns window, 0.554 ns at fast | route-r |
-| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-r |
-| Routing, antennas | no marker | 0 router markers; 0 antenna nets; the kit's antenna deck with drivers not counted: one gate (hold14312) at 201.9 against 200 on Metal3 (own row `antenna_strict`) | signoff-15, route-r |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 pad nets' ports on TopMetal2 over their bond pads ('tool:' row) | route-r, signoff-15 |
-| DRC, LVS | clean | 27 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-15 |
-| Electrical | Liberty and SDC limits | met in every mode and corner, the host_data pads with the board driver's transition into 8 pF | signoff-15 |
-| Die density | kit limits | met; Metal2 38.32% against 35% | route-r |
-| Power, IR drop, EM | 3% per rail, DC limits | 77.4 mW (estimate, receiver not included); IR 0.95% on VDD; EM: every row matched, worst 0.351 of its limit | signoff-15, route-r |
-| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-r |
-| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-r |
-| Density outside the receiver | kit limits per window and die | every window and rule passes (30 windows clear of the keep-out, 30 rules) | route-r |
+| Throughput | 1.0 column per cycle | 1.0 (`columns_per_cycle`) | signoff-17, bench workload |
+| Latency, receiver pins to FIFO | at most 12 cycles | 10 by design; bench 11 to 12 | signoff-17 |
+| FIFO peak occupancy | within 64 | 55 | signoff-17 |
+| Bench, gate-level sims, coverage, mutants | pass; 90% lines and branches | pass; 97.6% lines, 96.7% branches; mutants 30 of 30 and 19 of 20; seed draws 29, 26 and 29 of 30 on the RTL before 7211708, not rerun | signoff-17, `runs/mutants.rst`, `runs/host-reset-1.rst` |
+| Cells | about 32,000 | 31,257 synthesized in all (26,001 logic cells) | signoff-17 |
+| Die and core | frozen outline | die 2,551 x 2,909 um, core 1,875.36 x 2,233.98 um | signoff-17 |
+| Utilization | 52% of the free core | 52.8% routed (1.191 mm2 free core) | route-s |
+| Global routing before detailed routing | no overflow | 0 (placement check), 42 after the routing stage's repair (11 before it); the detailed router ends with 0 markers | route-s |
+| Setup, slow, 5% OCV, every mode | met | met, +0.075 ns worst | signoff-17 |
+| Hold, fast and slow, every mode | met | met, +0.054 ns worst | signoff-17 |
+| Clock latency from the pad | 3.5 ns at most, rx_clk 1.7 ns | 3.429 ns late, rx_clk 0.940 ns (slow SPEF with sign-off's factor) | route-s |
+| Clock skew | 0.8 ns | 0.570 ns | route-s |
+| Port register skew, test mode | 1.2 ns | met (clocks pass) | signoff-17 |
+| Host DDR clock leaves | within 50 ps (own target) | 0.026 ns rising, 0.027 ns falling at slow | route-s |
+| Host port | each pad within 1.5 ns of host_fclk | 0.821 ns at slow against a 0.9 ns window, 0.562 ns at fast | route-s |
+| Receiver boundary | 3.9 ns out, 3.4 ns setup, 0.2 ns hold | met at slow and fast | route-s |
+| Routing, antennas | no marker | 0 router markers; 0 antenna nets; the kit's antenna deck with drivers not counted: one gate (an input of _38735_) at 200.4 against 200 on Metal4 (own row `antenna_strict`) | signoff-17, route-s |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 pad nets' ports on TopMetal2 over their bond pads ('tool:' row) | route-s, signoff-17 |
+| DRC, LVS | clean | 27 DRC windows over the receiver's black box ('tool:' rows), no other marker; LVS clean | signoff-17 |
+| Electrical | Liberty and SDC limits | met in every mode and corner, the host_data pads with the board driver's transition into 8 pF | signoff-17 |
+| Die density | kit limits | met; Metal2 38.34% against 35% | route-s |
+| Power, IR drop, EM | 3% per rail, DC limits | 77.6 mW (estimate, receiver not included); IR 0.99% on VDD; EM: every row matched, worst 0.352 of its limit | signoff-17, route-s |
+| Receiver keep-out, AVDD and AVSS | nothing of ours inside; analog supply reaches only the receiver | both met | route-s |
+| Scan | four chains within 5%, shift through every chain | shift passes on the final netlist | route-s |
+| Density outside the receiver | kit limits per window and die | every window and rule passes (30 windows clear of the keep-out, 30 rules) | route-s |
 
 ## Status
 
@@ -107,7 +113,15 @@ transition into 8 pF from the kit's tables instead of a driving cell, which
 the electrical check passes (`runs/board-1.rst`); Metal2 fill over the pad
 ring's spacer and corner cells, which brings the die's Metal2 from 33.1% to
 38.3%; the last-repair stage after the ECO stage (open nets, antenna nets,
-slew and capacitance, test-mode hold; `runs/route-r.rst`).
+slew and capacitance, test-mode hold; `runs/route-r.rst`). For release 1.2:
+the FIFO write side's reset from CTRL.host_reset, with a bench sweep of a
+profile start over its release and the late write-side reset simulation,
+each seen to fail on the RTL before the mend (`runs/host-reset-1.rst`); the
+last-repair stage's hold repair repeated on its own final extraction
+(`runs/route-s.rst`); the specification's and interface's wording on
+STATUS.overlong, the trigger across a datapath reset, MISS_LIMIT, spi_miso
+in an ignored transfer, RX_STATUS during reset, the SPI clock's high and
+low time and the 79 ns release chain after `rst_n`.
 
 Open, each in `signoff/pending` with its figure and cause, or below:
 
@@ -119,28 +133,37 @@ Open, each in `signoff/pending` with its figure and cause, or below:
   top_layer item counts as wires (a 'tool:' row). `make top-layer` shows
   that no signal wire lies above Metal5.
 - The ECO stage routes again only the nets whose pins changed, but the
-  detailed router also redraws neighbouring nets (694 on route-r), so it
+  detailed router also redraws neighbouring nets (643 on route-s), so it
   does not change only the nets that it touches (own row `eco`). On route-r
-  it left a clock trunk net open, which the last-repair stage found in the
-  extraction and routed again. Holding the other nets as special wiring
-  left router markers, in the stage's own session and in one read from the
-  DEF (`runs/eco-p.rst`).
+  and route-s it left a clock net open after its antenna diodes went onto
+  it, which the last-repair stage found in the extraction and routed again.
+  Holding the other nets as special wiring left router markers, in the
+  stage's own session and in one read from the DEF (`runs/eco-p.rst`).
 - The last-repair stage reads the ECO stage's procedures from its script, and
   repeats its placement of a buffer beside an SRAM edge; the two stages are
   to share one file of procedures at the next change of the ECO stage.
-- The hand-off views were rebuilt on route-r and read back (handoff-4, in
-  `runs/route-r.rst`); their SDC views carry the slow corner's board
+- The hand-off views were rebuilt on route-s and read back (handoff-5, in
+  `runs/route-s.rst`); their SDC views carry the slow corner's board
   transition at the host data pads.
 - The kit's antenna deck with driver diffusion not counted (`make
-  antenna-strict`) marks one gate on route-r, the delay cell hold14312, at a
-  Metal3 ratio of 201.9 against 200; sign-off's antenna check passes it
-  (own row `antenna_strict`).
+  antenna-strict`) marks one gate on route-s, an input of the mux _38735_
+  beside an SRAM bank, at a cumulative Metal4 ratio of 200.4 against 200;
+  sign-off's antenna check passes it (own row `antenna_strict`).
 - The bond map's four corner wires exceed the assumed 45 degree limit, and no
   pad position on their rows meets it; the package house must confirm its
   rules (`doc/bond_map.rst`).
 - The empty-slot code of the receiver (strength 0), the receiver's other
   assumed figures (`doc/integration.rst`) and the bond rules need outside
   confirmation.
+- Two changes made by hand to the mended write-side reset logic pass both
+  new tests: fb_format reading the restart flag while the write side is not
+  ready, and `fifo_wr_ready` without its `host_soft_reset` term. They
+  guard against sampling a flag or the level while the asynchronous clear
+  spreads, which neither simulation models (`runs/host-reset-1.rst`).
+- The host pads change asynchronously when CTRL.host_reset clears the host
+  side's output registers, so a host that samples in that instant can take
+  one garbled word, which belongs to the profile cut by the reset (it has no
+  trailer).
 - The release run (`signoff run --release`) fails while any item is open.
 
 ## Tools
@@ -164,14 +187,18 @@ macro or an unconnected supply pin), holds the placed database to the
 floorplan and scan targets (`flow/check_floorplan.tcl`) and runs `signoff run
 --early` on it. It also compares the host data pads' board transition in
 each mode's constraints with the kit's Liberty tables (`make
-board-transition`).
+board-transition`), and simulates CTRL.host_reset with the FIFO write side's
+reset landing late and its two branches apart, 24 points around the core
+edges, where FIFO_PEAK must not exceed the level before the reset and
+STATUS.fifo_overflow must stay 0 (`make reset-branch`).
 
 `make signoff` builds the chip from a clean checkout to the GDS (stages
 `synth`, `scan`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final`
 with the ECO stage and the last-repair stage, `gds`),
 runs `signoff run signoff/fogbank.toml` whole and then the project's own
 checks (`make own-checks`): the scan shift simulation of the final netlist,
-the four-state reset simulation, the receiver boundary report (one row per
+the four-state reset simulation, the late write-side reset simulation, the
+receiver boundary report (one row per
 pin and corner), clock latency and skew, host port skew, the receiver
 keep-out, AVDD and AVSS connectivity from an extraction of the GDS,
 electromigration from sign-off's IR currents, utilization, metal density
