@@ -194,12 +194,12 @@ set_max_delay 100.0 -ignore_clock_latency -from $response -to $response_load
 set_false_path -hold -from $response -to $response_load
 
 # resets between clocks
-# The host reset synchronizer follows host_soft_reset and the datapath reset from clk_core.
-# Both only assert it asynchronously and release it through its own flops, bounded to one host period.
-set host_reset_sources [get_pins {u_core.u_regs.host_soft_reset$*/CLK u_core.u_clock_reset.u_core_reset.second_stage*/CLK}]
-set host_reset_sync [get_pins u_core.u_clock_reset.u_host_reset.*_stage*/RESET_B]
-set_max_delay 20.0 -ignore_clock_latency -from $host_reset_sources -to $host_reset_sync
-set_false_path -hold -from $host_reset_sources -to $host_reset_sync
+# The soft resets reach the host reset synchronizer as a request from one clk_core register, which
+# its first flop samples like any synchronizer, bounded to one core period.
+set host_reset_request [get_pins {u_core.u_clock_reset.host_reset_request$*/CLK}]
+set host_reset_first [get_pins u_core.u_clock_reset.u_host_reset.first_stage*/D]
+set_max_delay 9.765625 -ignore_clock_latency -from $host_reset_request -to $host_reset_first
+set_false_path -hold -from $host_reset_request -to $host_reset_first
 
 # A host side reset clears the fifo write side through its own synchronizer, bounded to one core period.
 set host_reset [get_pins u_core.u_clock_reset.u_host_reset.second_stage*/CLK]

@@ -210,10 +210,12 @@ released by the next fall of ``spi_csn`` instead.
      - as above
      - the receiver alone, through ``rx_rst_n``
 
-The 100 ns cover the slowest release that ``rst_n`` starts, which is the
-datapath reset synchronizer, then the host synchronizer and then the FIFO write
-side (about 79 ns). Shorter pulses are outside the specification and are not
-verified.
+The 100 ns cover the slowest release that ``rst_n`` starts, which is the host
+synchronizer and then the FIFO write side (about 60 ns). Shorter pulses are
+outside the specification and are not verified. The soft resets reach the host
+side on ``host_clk`` edges, so the host port's pads change only with
+``host_fclk`` through them, and the host side takes a soft reset given while
+``host_clk`` is stopped when the clock starts again.
 
 Test
 ----

@@ -602,15 +602,27 @@ Collisions and ordering
        edge detected in the cycle of an accepted start marks the profile after
        that start.
    * - CTRL.core_reset set during a profile
-     - The datapath and both FIFO sides are reset at once, the points in
-       flight are lost and the profile gets no trailer. When the bit is
-       cleared the sweep runs, and the first profile after it carries sequence
-       number 0 and the restart flag.
-   * - CTRL.host_reset set during a profile
-     - Both FIFO sides are cleared and ``host_valid`` stays 0 while the bit is
-       1. The datapath keeps tracking and counting, and the write side
-       discards up to the next profile start, whose trailer carries the
+     - The datapath is reset at once, so the points in flight are lost and
+       the profile gets no trailer. Words already in the FIFO still leave
+       whole until the host side enters reset, two or three ``host_clk``
+       periods later, and then both FIFO sides are cleared and every slot is
+       empty from the next rising ``host_clk`` edge (Fogbank-LTP
+       specification, Ports during reset). When the bit is cleared the sweep
+       runs, and the first profile after it carries sequence number 0 and the
        restart flag.
+   * - CTRL.host_reset set during a profile
+     - Words already in the FIFO still leave whole until the host side enters
+       reset, two or three ``host_clk`` periods later. Both FIFO sides are
+       then cleared, and ``host_valid`` is 0 from the next rising ``host_clk``
+       edge while the bit is 1. The datapath keeps tracking and counting, and
+       the write side discards up to the next profile start, whose trailer
+       carries the restart flag.
+   * - CTRL.core_reset or CTRL.host_reset while ``host_clk`` is stopped
+     - The pads hold the last words. The host side enters reset at the second
+       rising edge after ``host_clk`` starts again, so the words launched at
+       the first two edges still come from the FIFO, and both FIFO sides are
+       cleared then. Until the write side has been reset and released it
+       discards, as after any FIFO reset.
    * - CTRL.enable cleared during a profile
      - No further column is accepted, so the open profile ends short after 16
        cycles and its trailer is written.

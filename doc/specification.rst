@@ -825,27 +825,39 @@ shift logic, which is released by ``spi_csn`` as described above.
    * - CTRL.core_reset
      - the ``clk_core`` datapath while the bit is 1 (ingest, state store,
        predict, association and continuity registers, Kalman pipes, format,
-       trigger pending flag, sequence number, counters, shadows, STATUS, the
-       FIFO write side and, through the FIFO rule, the host side), and the
-       receiver through ``rx_rst_n``. The sweep restarts when the bit is
-       cleared.
+       trigger pending flag, sequence number, counters, shadows, STATUS),
+       the host side through the host reset request and, through the FIFO
+       rule, the FIFO write side, and the receiver through ``rx_rst_n``. The
+       sweep restarts when the bit is cleared.
      - configuration registers, CTRL, IRQ_ENABLE, the SPI slave and handshake
    * - CTRL.host_reset
-     - the host domain while the bit is 1, and through the FIFO rule the FIFO
-       write side
+     - the host side through the host reset request while the bit is 1, and
+       through the FIFO rule the FIFO write side
      - the datapath, registers, counters and STATUS
-   * - FIFO side
+   * - host side (FIFO rule)
      - both FIFO sides (the write side then discards up to the next profile
        start)
      - everything outside the FIFO
 
-A reset of either FIFO side is asserted asynchronously into the other side and
-released there through that side's synchronizer. The write side's level and
-flags are not defined while its reset spreads, so from the edge that sets
-CTRL.host_reset until the write side is released, fb_format reads the FIFO as
-restarting and not full and FIFO_PEAK holds. A profile that starts in that
-time, the cycle of the release included, is discarded whole. ``rx_rst_n`` is
-low while the datapath is in reset or RX_CTRL.rx_reset is 1.
+The soft resets reach the host side as a request. ``host_reset_request`` is a
+``clk_core`` register that is set in the core cycle after either bit is set,
+and the host reset synchronizer takes it through its two flops. The host side
+therefore enters reset just after the second rising ``host_clk`` edge that
+samples the request, and leaves it just after the second edge that samples its
+end. Only ``rst_n`` asserts the host side's reset asynchronously. The request
+is held after both bits are cleared until the FIFO write side has entered
+reset, so a soft reset given while ``host_clk`` is stopped takes effect at the
+second edge after the clock starts again.
+
+The host side's reset is asserted asynchronously into the FIFO write side,
+which enters reset just after the host side, and it is released there through
+the write side's synchronizer, two core cycles after the host side. The write
+side's level and flags are not defined while its reset spreads, so from the
+edge that sets CTRL.host_reset, and while a request is pending, until the
+write side is released, fb_format reads the FIFO as restarting and not full and
+FIFO_PEAK holds. A profile that starts in that time, the cycle of the release
+included, is discarded whole. ``rx_rst_n`` is low while the datapath is in
+reset or RX_CTRL.rx_reset is 1.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -854,13 +866,13 @@ Minimum lengths
 flop that ``rst_n`` clears takes its reset value without a clock edge, and the
 synchronizers then hold each domain for two edges of its clock after
 ``rst_n`` rises. The minimum is chosen so that the reset also spans the slowest
-clocked release that it starts. The host reset synchronizer waits for the
-datapath reset, which leaves reset two core cycles after ``rst_n`` rises, and
-then takes two ``host_clk`` periods (40 ns). The FIFO write side, which the
-cross-reset holds until the host side is out of reset, follows two core cycles
-later, about 79 ns in all. CTRL.core_reset starts the same chain. 100 ns covers
-this with margin and is ten core cycles, as many as the edges from the receiver
-pins to the FIFO. The SPI side needs no minimum
+clocked release that it starts. The host reset synchronizer takes two
+``host_clk`` periods (40 ns) after ``rst_n`` rises, and the FIFO write side,
+which the FIFO rule holds until the host side is out of reset, follows two core
+cycles later, about 60 ns in all. The end of a soft reset passes through
+``host_reset_request`` first, which adds one core cycle (about 69 ns). 100 ns
+covers both with margin and is ten core cycles, as many as the edges from the
+receiver pins to the FIFO. The SPI side needs no minimum
 length, because it is cleared asynchronously and released by the next fall of
 ``spi_csn``. Shorter pulses clear the same flops, but they are outside the
 specification and are not verified.
@@ -868,8 +880,9 @@ specification and are not verified.
 The soft resets are register bits. A bit is set by one SPI write and cleared by
 the next, and the second write completes at least 16 ``spi_sclk`` periods after
 the first, so each soft reset lasts at least 1.6 us, more than 160 core cycles. That is
-far more than the 79 ns of the longest release chain. A FIFO-side reset
-lasts as long as the reset that causes it.
+far more than the 69 ns of the longest release chain, or the three host
+periods and one core cycle (about 70 ns) that the request can take to reach the
+host side. A FIFO-side reset lasts as long as the reset that causes it.
 
 Ports during reset
 ~~~~~~~~~~~~~~~~~~
@@ -878,8 +891,17 @@ No port accepts a transfer while the logic behind it is in reset.
 
 - The receiver interface accepts no column while the datapath is in reset, and
   no profile until the sweep that follows has ended.
-- The host port drives ``host_valid`` at 0 (and ``host_frame`` and
-  ``host_data`` at 0) while either FIFO side is in reset.
+- The host port's output registers are cleared asynchronously by ``rst_n``
+  alone, so every host pad but ``host_fclk`` is 0 while ``rst_n`` is low. A
+  soft reset ends the FIFO's reads at the rising ``host_clk`` edge at which the
+  host side enters reset, and the words launched at that edge are the last.
+  Every slot is empty from the next rising edge, and ``host_valid`` stays 0
+  while either FIFO side is in reset, so the pads change only with
+  ``host_fclk``. With h1 the first rising edge that samples the request, the
+  host side enters reset at h1 + T and the slots are empty from h1 + 2T
+  (T = 20 ns). h1 comes one core cycle and up to one host period after the edge
+  that sets the bit, or one host period later when the first flop takes the
+  request late. While ``host_clk`` is stopped the pads hold the last words.
 - The SPI slave ignores the bus while ``rst_n`` is low and up to the next fall
   of ``spi_csn`` after it rises. The register file leaves reset two core
   cycles after ``rst_n`` rises, long before the first command after the reset
@@ -960,8 +982,15 @@ Crossings
      - ``clk_core`` to SPI
      - stable for at least 750 ns before it is sampled
    * - resets
-     - ``rst_n``, soft resets
+     - ``rst_n``, soft resets in ``clk_core``
      - asynchronous assertion, two-flop release per domain
+   * - host reset request
+     - ``clk_core`` to host
+     - two flops of the host reset synchronizer, for assertion and release,
+       held until the write side's reset answers it
+   * - host side reset
+     - host to ``clk_core``
+     - asynchronous assertion into the write side, two-flop release
 
 ``rx_locked`` and the other receiver outputs are synchronous to ``clk_core``
 and need no synchronizer.

@@ -12,6 +12,7 @@ module fb_clock_reset (
   output logic core_rst_n,
   output logic cfg_rst_n,
   output logic host_rst_n,
+  output logic host_port_rst_n,
   output logic spi_rst_n,
   output logic fifo_wr_rst_n,
   output logic fifo_wr_ready
@@ -35,17 +36,16 @@ module fb_clock_reset (
   // reset sources
   // soft resets are masked in test mode to leave every reset on the pin
   logic core_source_n;
-  logic host_source_n;
   logic fifo_source_n;
 
   assign core_source_n = rst_n & (test_mode | ~core_soft_reset);
-  assign host_source_n = rst_n & (test_mode | (~host_soft_reset & core_rst_n));
   assign fifo_source_n = rst_n & (test_mode | host_rst_n);
 
   // reset synchronizers
   fb_reset_sync u_cfg_reset (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .request   (1'b0),
     .test_mode (test_mode),
     .sync_rst_n(cfg_rst_n)
   );
@@ -53,33 +53,60 @@ module fb_clock_reset (
   fb_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (core_source_n),
+    .request   (1'b0),
     .test_mode (test_mode),
     .sync_rst_n(core_rst_n)
   );
 
-  // the host side also follows the datapath reset to clear both fifo sides together
+  // Either soft reset reaches the host domain as a request from one clk_core register, which
+  // the host reset synchronizer takes through its two flops. The host side therefore enters
+  // reset just after a host_clk edge, and only rst_n asserts it asynchronously. The request
+  // stays until the write side, which follows the host side, is seen in reset, so that a soft
+  // reset given while host_clk is stopped takes effect when the clock runs again.
+  logic host_reset_request;
+
+  always_ff @(posedge clk_core or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      host_reset_request <= 1'b0;
+    end else begin
+      host_reset_request <= host_soft_reset | core_soft_reset | (host_reset_request & fifo_wr_rst_n);
+    end
+  end
+
   fb_reset_sync u_host_reset (
     .clk       (host_clk_g),
-    .rst_n     (host_source_n),
+    .rst_n     (rst_n),
+    .request   (host_reset_request),
     .test_mode (test_mode),
     .sync_rst_n(host_rst_n)
+  );
+
+  // The host port's output registers are cleared by rst_n alone. A soft reset empties their
+  // slots through the fifo's read side, from the host_clk edge after the host side's reset.
+  fb_reset_sync u_host_port_reset (
+    .clk       (host_clk_g),
+    .rst_n     (rst_n),
+    .request   (1'b0),
+    .test_mode (test_mode),
+    .sync_rst_n(host_port_rst_n)
   );
 
   // released after the host side, which has the read side ready before the first write
   fb_reset_sync u_fifo_reset (
     .clk       (clk_core),
     .rst_n     (fifo_source_n),
+    .request   (1'b0),
     .test_mode (test_mode),
     .sync_rst_n(fifo_wr_rst_n)
   );
 
   // The write side's reset is asserted asynchronously, so in the clk_core cycles in which it
-  // spreads over the pointers and the restart flag their outputs are not defined. CTRL.host_reset
-  // starts it from a clk_core register while the datapath keeps running, and the register's own
-  // output marks the write side as not ready from the edge that sets it, ahead of the clear,
-  // until the write side is released. A reset from rst_n or the datapath reset also clears the
-  // registers that use this signal.
-  assign fifo_wr_ready = fifo_wr_rst_n & (test_mode | ~host_soft_reset);
+  // spreads over the pointers and the restart flag their outputs are not defined. The soft
+  // resets start it while the datapath may be running, so the write side is marked as not ready
+  // from the edge that sets CTRL.host_reset, and for as long as a request is pending, until it
+  // is released. A reset from rst_n or the datapath reset also clears the registers that use
+  // this signal.
+  assign fifo_wr_ready = fifo_wr_rst_n & (test_mode | ~(host_soft_reset | host_reset_request));
 
   // the spi side takes the pin and is released by spi_csn, because spi_sclk stops between transfers
   assign spi_rst_n = rst_n;

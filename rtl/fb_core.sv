@@ -38,6 +38,7 @@ module fb_core #(
   logic core_rst_n;
   logic cfg_rst_n;
   logic host_rst_n;
+  logic host_port_rst_n;
   logic spi_rst_n;
   logic fifo_wr_rst_n;
   logic fifo_wr_ready;
@@ -57,6 +58,7 @@ module fb_core #(
     .core_rst_n     (core_rst_n),
     .cfg_rst_n      (cfg_rst_n),
     .host_rst_n     (host_rst_n),
+    .host_port_rst_n(host_port_rst_n),
     .spi_rst_n      (spi_rst_n),
     .fifo_wr_rst_n  (fifo_wr_rst_n),
     .fifo_wr_ready  (fifo_wr_ready)
@@ -421,7 +423,7 @@ module fb_core #(
 
   fb_host_port u_host_port (
     .host_clk_g(host_clk_g),
-    .host_rst_n(host_rst_n),
+    .port_rst_n(host_port_rst_n),
     .test_mode (test_mode),
     .word_a    (rd_word_a),
     .valid_a   (rd_valid_a),

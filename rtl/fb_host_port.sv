@@ -1,6 +1,6 @@
 module fb_host_port (
   input  logic        host_clk_g,
-  input  logic        host_rst_n,
+  input  logic        port_rst_n,
   input  logic        test_mode,
 
   input  logic [16:0] word_a,
@@ -25,7 +25,7 @@ module fb_host_port (
   for (genvar i = 0; i < 16; i++) begin : g_data
     fb_ddr_out u_ddr (
       .clk      (host_clk_g),
-      .rst_n    (host_rst_n),
+      .rst_n    (port_rst_n),
       .data_high(word_a[i]),
       .data_low (word_b[i]),
       .test_mode(test_mode),
@@ -36,7 +36,7 @@ module fb_host_port (
 
   fb_ddr_out u_frame_ddr (
     .clk      (host_clk_g),
-    .rst_n    (host_rst_n),
+    .rst_n    (port_rst_n),
     .data_high(word_a[16]),
     .data_low (word_b[16]),
     .test_mode(test_mode),
@@ -46,7 +46,7 @@ module fb_host_port (
 
   fb_ddr_out u_valid_ddr (
     .clk      (host_clk_g),
-    .rst_n    (host_rst_n),
+    .rst_n    (port_rst_n),
     .data_high(valid_a),
     .data_low (valid_b),
     .test_mode(test_mode),

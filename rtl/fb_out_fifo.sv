@@ -121,9 +121,12 @@ module fb_out_fifo (
   logic [16:0] first_word;
   logic [16:0] second_word;
 
+  // host_rst_n falls just after a host_clk edge unless rst_n clears it, so no word is read from
+  // that edge on, and the output pair empties at the next edge while the clear spreads over the
+  // read side.
   assign available = write_pointer_sync - read_pointer;
-  assign rd_valid_a = available != 7'd0;
-  assign rd_valid_b = available[6:1] != 6'd0;
+  assign rd_valid_a = host_rst_n & (available != 7'd0);
+  assign rd_valid_b = host_rst_n & (available[6:1] != 6'd0);
   assign read_pointer_next = read_pointer + 7'(rd_valid_a) + 7'(rd_valid_b);
   assign read_pair_next = read_pointer_next[6:1];
 

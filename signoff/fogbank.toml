@@ -71,16 +71,16 @@ modes = ["func"]
 reason = "chip reset, asserted asynchronously and released through fb_reset_sync in clk_core and host_clk"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_regs.host_soft_reset", "u_core.u_clock_reset.u_core_reset.second_stage"]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.host_reset_request"]
 modes = ["func"]
-reason = "host soft reset and datapath reset from clk_core, asserted into the host reset synchronizer and released by it"
+reason = "request of either soft reset from one clk_core register into the first flop of the host reset synchronizer, which asserts and releases the host side's reset just after a host_clk edge. The request is held until the write side's reset, which follows the host side, answers it"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_clock_reset.u_host_reset.second_stage"]
 modes = ["func"]
-reason = "host side reset, asserted into the fifo write side reset synchronizer and released by it, so both fifo sides clear together. While the clear spreads over the write side, fifo_wr_ready is already low from the host_soft_reset edge or the datapath reset holds the clk_core registers that read the level and flags"
+reason = "host side reset, asserted into the fifo write side reset synchronizer and released by it, so both fifo sides clear together. While the clear spreads over the write side, fifo_wr_ready is already low from the host reset request, and from the host_soft_reset edge before it, or rst_n holds the clk_core registers that read the level and flags"
 
 [[crossing]]
 scheme = "synchroniser"
