@@ -190,7 +190,7 @@ scan-shift: $(FLOW_RESULTS)/final.odb
 reset-xcheck:
 	scripts/xcheck/reset_xcheck.py $(CHECKS)/xcheck
 
-# CTRL.host_reset with the write side's reset late in its assertion
+# soft resets with the write side's reset late in its assertion
 reset-branch:
 	scripts/xcheck/reset_branch.py $(CHECKS)/reset_branch
 

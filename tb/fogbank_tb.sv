@@ -451,6 +451,53 @@ module fogbank_tb;
     valid_forbidden = 1'b0;
   endtask
 
+  // host pad changes
+  // Outside test mode the data pads and qualifiers change only in a time step in which host_clk
+  // toggles, apart from the asynchronous clear by rst_n and the switch out of test mode. Each
+  // change is judged 1 ps later, when every process of its time step has run.
+  longint host_toggle_ps = -1;
+  bit host_toggle_rising = 1'b0;
+  longint mode_change_ps = -1;
+  longint pad_change_ps = -1;
+  int pad_change_errors = 0;
+
+  // $realtime is copied before the product, in which the simulator takes it in whole nanoseconds
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge host_clk or negedge host_clk) begin
+    host_toggle_ps = time_ps();
+    host_toggle_rising = host_clk;
+  end
+
+  always @(posedge test_mode or negedge test_mode or posedge scan_driven or negedge scan_driven)
+    mode_change_ps = time_ps();
+
+  task automatic judge_pad_change(longint change_ps);
+    string edge_name;
+    #0.001;
+    if (change_ps == host_toggle_ps || change_ps == mode_change_ps)
+      return;
+    edge_name = "falling";
+    if (host_toggle_rising)
+      edge_name = "rising";
+    pad_change_errors++;
+    if (pad_change_errors <= 10)
+      fail($sformatf("host pads changed to valid %b frame %b data %04h %0.3f ns after the %s host_clk edge",
+                     host_valid, host_frame, host_data, (change_ps - host_toggle_ps) / 1000.0, edge_name));
+  endtask
+
+  always @(host_data or host_frame or host_valid)
+    if (test_mode === 1'b0 && rst_n === 1'b1 && time_ps() != pad_change_ps) begin
+      pad_change_ps = time_ps();
+      fork
+        judge_pad_change(pad_change_ps);
+      join_none
+    end
+
   task automatic wait_words(int total, int timeout_cycles);
     for (int i = 0; i < timeout_cycles && host_words.size() < total; i++)
       @(posedge clk_core);
@@ -1822,34 +1869,254 @@ module fogbank_tb;
     run_probe(64, "profile after the host reset");
   endtask
 
-  // a core reset must also clear the read side, which holds words while host_clk is stopped
+  // a soft reset while host_clk is stopped lets out at most two cycles of words after the restart
   task automatic reset_fifo_cross();
     line_queue_t lines;
+    word_queue_t expected;
     int mark;
+    int held;
+    int stop;
+    logic [17:0] held_pads;
+    realtime restart_rises [2];
     $display("CASE FIFO cross-reset: CTRL.core_reset while host_clk is stopped and the FIFO is full");
     idle_cycles(40);
+    mark = host_words.size();
     probe_lines(COLUMNS, lines);
+    probe_words(COLUMNS, expected, 1'b0);
     queue_lines(lines);
     idle_cycles(200);
     host_running = 1'b0;
     idle_cycles(300);
+    held = host_words.size();
+    held_pads = {host_valid, host_frame, host_data};
     frame_mode = FRAME_RESET;
     write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_CORE_RESET);
     datapath_reset_state();
     counts_exact = 1'b0;
     #300;
-    forbid_valid("the core reset cleared the FIFO, until the next profile starts");
-    mark = host_words.size();
     write_register(ADDR_CTRL, CTRL_ENABLE);
     idle_cycles(50);
+    if ({host_valid, host_frame, host_data} !== held_pads)
+      fail($sformatf("FIFO cross-reset: pads %05h while host_clk is stopped, %05h when it stopped",
+                     {host_valid, host_frame, host_data}, held_pads));
+
+    // the first two edges still read the FIFO, the third finds the host side in reset
     host_running = 1'b1;
+    foreach (restart_rises[i]) begin
+      @(posedge host_clk);
+      restart_rises[i] = $realtime;
+    end
+    @(posedge host_clk);
+    #1;
+    forbid_valid("the host side entered reset after host_clk restarted, until the next profile starts");
     wait_lines_sent();
     wait_sweep_done("FIFO cross-reset");
     frame_mode = FRAME_RUN;
-    if (host_words.size() != mark)
-      fail($sformatf("FIFO cross-reset: %0d stale words after the reset", host_words.size() - mark));
+
+    stop = host_words.size();
+    $display("FIFO cross-reset: %0d words before host_clk stopped, %0d after it restarted", held - mark, stop - held);
+    if (held == mark)
+      fail("FIFO cross-reset: no word of the profile before host_clk stopped");
+    void'(compare_prefix("FIFO cross-reset: profile cut by the core reset", mark, stop, expected));
+    for (int i = held; i < stop; i++)
+      if (host_words[i].read_time != restart_rises[0] && host_words[i].read_time != restart_rises[1])
+        fail($sformatf("FIFO cross-reset: word %05h launched at %t, host_clk restarted at %t",
+                       host_words[i].word, host_words[i].read_time, restart_rises[0]));
     allow_valid();
     run_probe(64, "FIFO cross-reset: first profile after the reset");
+  endtask
+
+  // soft resets against the phase of host_clk
+  // The write that sets the bit starts from a clk_core edge at a chosen distance before a
+  // host_clk rise, which fixes its last spi_sclk edge and the edge that sets the bit against
+  // both clocks. The distances step by a tenth of a host period.
+  localparam int SOFT_RESET_PHASES = 10;
+
+  longint host_rise_ps = 0;
+  int set_delay_cycles = -1;
+
+  always @(posedge host_clk)
+    host_rise_ps = time_ps();
+
+  // first host_clk rise after limit_ps, with host_clk running from the rise at reference_ps on
+  function automatic longint host_rise_after(longint reference_ps, longint limit_ps);
+    longint period_ps;
+    period_ps = longint'(HOST_PERIOD * 1000.0);
+    return reference_ps + ((limit_ps - reference_ps) / period_ps + 1) * period_ps;
+  endfunction
+
+  // Waits for a clk_core rise that lies lead to lead + 0.5 ns before the next host_clk rise.
+  // Two core periods are 0.47 ns shorter than a host period, so the window is met within 86
+  // core cycles.
+  task automatic wait_core_phase(real lead);
+    real ahead;
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk_core);
+      ahead = (host_rise_ps - time_ps()) / 1000.0 + HOST_PERIOD;
+      if (ahead >= lead && ahead < lead + 0.5)
+        return;
+    end
+    fail($sformatf("no clk_core rise %0.1f ns before a host_clk rise in 200 core cycles", lead));
+  endtask
+
+  task automatic soft_reset_over_host_phase(logic [7:0] reset_bit);
+    line_queue_t lines;
+    word_queue_t expected;
+    string name;
+    string label;
+    bit core_reset;
+    real lead;
+    int mark;
+    int last;
+    int slots;
+    int full_slots;
+    int stop;
+    int failures;
+    int pad_errors;
+    longint start_edge;
+    longint set_edge;
+    longint write_offset;
+    longint core_ps;
+    longint host_ps;
+    longint reference_ps;
+    longint command_ps;
+    longint set_first_ps;
+    longint set_last_ps;
+    longint set_ps;
+    longint empty_first_ps;
+    longint empty_last_ps;
+    longint last_ps;
+
+    core_reset = reset_bit == CTRL_CORE_RESET;
+    name = core_reset ? "CTRL.core_reset" : "CTRL.host_reset";
+    core_ps = core_period_ps;
+    host_ps = longint'(HOST_PERIOD * 1000.0);
+    $display("CASE %s set during a full profile at %0d phases of host_clk", name, SOFT_RESET_PHASES);
+    failures = errors;
+    pad_errors = pad_change_errors;
+    for (int step = 0; step < SOFT_RESET_PHASES; step++) begin
+      lines.delete();
+      expected.delete();
+      idle_cycles(40);
+      mark = host_words.size();
+      probe_lines(COLUMNS, lines);
+      probe_words(COLUMNS, expected, 1'b0);
+
+      // a line queued just after a falling edge is at the pins from two edges on
+      @(negedge clk_core);
+      #1;
+      queue_lines(lines);
+      start_edge = core_edge + 2;
+
+      // the write starts 300 to 1,600 cycles into the profile
+      lead = HOST_PERIOD * (step + 0.25) / SOFT_RESET_PHASES;
+      while (core_edge < start_edge + 300 + 125 * step)
+        @(posedge clk_core);
+      wait_core_phase(lead);
+      write_offset = core_edge - start_edge;
+      reference_ps = host_rise_ps;
+      label = $sformatf("%s write from cycle %0d of a profile, %0.1f ns before host_clk", name, write_offset, lead);
+      if (core_reset)
+        frame_mode = FRAME_RESET;
+
+      // The bit is set within four core cycles of the last spi_sclk edge of the write. The
+      // datapath reset clears rx_rst_n at that edge, and the receiver model samples it, which
+      // gives the edge itself for CTRL.core_reset. Each write here starts just after a clk_core
+      // rise, so a CTRL.host_reset write is taken to set its bit as many core edges after
+      // spi_sclk edge 16 as the CTRL.core_reset writes did.
+      fork
+        write_register(ADDR_CTRL, CTRL_ENABLE | reset_bit);
+        begin
+          wait (spi_csn === 1'b0);
+          repeat (16)
+            @(posedge spi_sclk);
+          command_ps = time_ps();
+          @(posedge clk_core);
+          set_first_ps = time_ps();
+          set_last_ps = set_first_ps + 3 * core_ps;
+          if (core_reset) begin
+            for (int i = 0; i < 8 && slink_rx_pkg::seen_rst_n !== 1'b0; i++)
+              @(negedge clk_core);
+            set_edge = core_edge - 1;
+            set_ps = longint'(edge_time[set_edge[7:0]] * 1000.0);
+            if (slink_rx_pkg::seen_rst_n !== 1'b0) begin
+              fail($sformatf("%s: rx_rst_n still high 8 core cycles after the write", label));
+            end else if (set_ps < set_first_ps || set_ps > set_last_ps) begin
+              fail($sformatf("%s: datapath reset %0.3f ns after spi_sclk edge 16, not within four core cycles", label,
+                             (set_ps - command_ps) / 1000.0));
+            end else begin
+              if (set_delay_cycles >= 0 && set_delay_cycles != (set_ps - set_first_ps) / core_ps)
+                fail($sformatf("%s: bit set at core edge %0d after spi_sclk edge 16, at edge %0d in the writes before", label,
+                               (set_ps - set_first_ps) / core_ps + 1, set_delay_cycles + 1));
+              set_delay_cycles = int'((set_ps - set_first_ps) / core_ps);
+              set_first_ps = set_ps;
+            end
+            set_last_ps = set_first_ps;
+          end else if (set_delay_cycles >= 0) begin
+            set_first_ps += set_delay_cycles * core_ps;
+            set_last_ps = set_first_ps;
+          end
+        end
+      join
+      forbid_valid($sformatf("%s is set", name));
+      if (core_reset) begin
+        datapath_reset_state();
+        counts_exact = 1'b0;
+      end else begin
+        restart_pending = 1'b1;
+      end
+
+      // The host side enters reset at h1 + T, h1 being the first host_clk rise more than a core
+      // cycle after the edge that sets the bit, or the next one if the first flop takes the
+      // request late. The words launched at h1 + T are the last, and they must follow a slot
+      // full in every half cycle, because the FIFO holds a backlog of the profile.
+      empty_first_ps = host_rise_after(reference_ps, set_first_ps + core_ps) + 2 * host_ps;
+      empty_last_ps = host_rise_after(reference_ps, set_last_ps + core_ps) + 3 * host_ps;
+      last = host_words.size() - 1;
+      if (last < mark) begin
+        fail($sformatf("%s: no word of the profile reached the host", label));
+      end else begin
+        last_ps = longint'(host_words[last].read_time * 1000.0);
+        slots = 0;
+        for (int i = last; i >= mark && host_words[i].read_time * 1000.0 > command_ps; i--)
+          slots++;
+        full_slots = 2 * int'((last_ps - host_rise_after(reference_ps, command_ps)) / host_ps + 1);
+        $display("%s: from spi_sclk edge 16, bit set at %0.1f ns, last words at %0.1f ns, slots empty from %0.1f ns, expected %0.1f to %0.1f ns",
+                 label, (set_first_ps - command_ps) / 1000.0, (last_ps - command_ps) / 1000.0,
+                 (last_ps + host_ps - command_ps) / 1000.0, (empty_first_ps - command_ps) / 1000.0,
+                 (empty_last_ps - command_ps) / 1000.0);
+        if (last_ps + host_ps < empty_first_ps || last_ps + host_ps > empty_last_ps)
+          fail($sformatf("%s: slots empty from %0.1f ns after spi_sclk edge 16, expected %0.1f to %0.1f ns", label,
+                         (last_ps + host_ps - command_ps) / 1000.0, (empty_first_ps - command_ps) / 1000.0,
+                         (empty_last_ps - command_ps) / 1000.0));
+        if (slots != full_slots)
+          fail($sformatf("%s: %0d words from spi_sclk edge 16 to the last one, %0d slots", label, slots, full_slots));
+      end
+
+      // cleared, then the rest of the profile is discarded
+      write_register(ADDR_CTRL, CTRL_ENABLE);
+      wait_lines_sent();
+      if (core_reset) begin
+        wait_sweep_done(label);
+        frame_mode = FRAME_RUN;
+      end
+      idle_cycles(40);
+      stop = host_words.size();
+      void'(compare_prefix({label, ": profile cut by the reset"}, mark, stop, expected));
+      allow_valid();
+      run_probe(64, {label, ": next profile"});
+    end
+    check_counters({name, " phase sweep"});
+    $display("%s phase sweep: %0d writes, %0d pad changes away from host_clk edges, %0d failures", name,
+             SOFT_RESET_PHASES, pad_change_errors - pad_errors, errors - failures);
+  endtask
+
+  // CTRL.core_reset goes first, because its writes show the edge that sets the bit
+  task automatic soft_reset_phase_sweeps();
+    chip_reset(RESET_MIN);
+    start_datapath("soft reset phase sweeps");
+    soft_reset_over_host_phase(CTRL_CORE_RESET);
+    soft_reset_over_host_phase(CTRL_HOST_RESET);
   endtask
 
   // after any rst_n: enable, a write and a read, then a profile
@@ -2212,6 +2479,7 @@ module fogbank_tb;
     host_reset_mid_profile("resets");
     host_reset_then_profile();
     reset_fifo_cross();
+    soft_reset_phase_sweeps();
     reset_chip_mid_traffic(1'b1);
     sweep_profile_over_host_reset_release();
     sweep_reset_over_spi_handover();
