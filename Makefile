@@ -19,12 +19,12 @@ PLACED := $(FLOW_RESULTS)/5_place.odb
 
 .PHONY: test cases cases-check model-check bench function early \
         synth scan floorplan pdn place check-floorplan cts route final gds \
-        handoff signoff own-checks scan-shift reset-xcheck reset-branch rx-boundary clock-latency \
+        handoff signoff own-checks scan-shift reset-xcheck reset-branch host-reset-branch rx-boundary clock-latency \
         port-skew keepout analog-supply em utilization density antenna-strict bond-map picture routed-picture r90-drc \
         board-transition receiver-density top-layer FORCE
 
 # what CI runs
-test: cases-check model-check board-transition reset-branch function place check-floorplan early
+test: cases-check model-check board-transition reset-branch host-reset-branch function place check-floorplan early
 
 # model and generated cases
 cases:
@@ -181,7 +181,7 @@ PICTURE_LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(KIT_LE
 # the project's own checks on the final database
 CHECKS = build/checks
 FINAL_SPEF = --spef-slow $(FLOW_RESULTS)/final_slow.spef --spef-fast $(FLOW_RESULTS)/final_fast.spef
-own-checks: scan-shift reset-xcheck reset-branch rx-boundary clock-latency port-skew keepout analog-supply em utilization density \
+own-checks: scan-shift reset-xcheck reset-branch host-reset-branch rx-boundary clock-latency port-skew keepout analog-supply em utilization density \
   antenna-strict top-layer
 
 scan-shift: $(FLOW_RESULTS)/final.odb
@@ -193,6 +193,10 @@ reset-xcheck:
 # soft resets with the write side's reset late in its assertion
 reset-branch:
 	scripts/xcheck/reset_branch.py $(CHECKS)/reset_branch
+
+# soft resets with the read side's clears late in their assertion
+host-reset-branch:
+	scripts/xcheck/host_reset_branch.py $(CHECKS)/host_reset_branch
 
 rx-boundary: $(FLOW_RESULTS)/final.odb
 	FLOW_BUILD=$(FLOW_BUILD) scripts/timing_report.sh rx_boundary --db $(FLOW_RESULTS)/final.odb $(FINAL_SPEF) --out $(CHECKS)/rx_boundary

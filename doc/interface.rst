@@ -358,8 +358,10 @@ read-only registers are ignored. Configuration registers are cleared only by
      - 0x00
      - [6:0] peak FIFO occupancy since the datapath reset
 
-CTRL.core_reset and CTRL.host_reset hold their domains in reset for as long
-as they are 1. CTRL.enable lets fb_ingest accept profiles.
+CTRL.core_reset holds the datapath in reset for as long as it is 1. Either
+bit holds the host side and both FIFO sides in reset, which they enter and
+leave on ``host_clk`` edges some 30 to 70 ns after the bit is set and cleared
+(see Collisions and ordering). CTRL.enable lets fb_ingest accept profiles.
 
 The accepted profile counter is 16 bits and wraps. The dropped column counter
 is 16 bits and the dropped profile counter 8 bits, and both saturate. A read of
@@ -604,15 +606,16 @@ Collisions and ordering
    * - CTRL.core_reset set during a profile
      - The datapath is reset at once, so the points in flight are lost and
        the profile gets no trailer. Words already in the FIFO still leave
-       whole until the host side enters reset, two or three ``host_clk``
-       periods later, and then both FIFO sides are cleared and every slot is
+       whole until the host side enters reset, 30 to 50 ns after the core edge
+       that sets the bit (70 ns when its synchronizer takes the request one
+       edge late). Both FIFO sides are then cleared, and every slot is
        empty from the next rising ``host_clk`` edge (Fogbank-LTP
        specification, Ports during reset). When the bit is cleared the sweep
        runs, and the first profile after it carries sequence number 0 and the
        restart flag.
    * - CTRL.host_reset set during a profile
      - Words already in the FIFO still leave whole until the host side enters
-       reset, two or three ``host_clk`` periods later. Both FIFO sides are
+       reset, as for CTRL.core_reset. Both FIFO sides are
        then cleared, and ``host_valid`` is 0 from the next rising ``host_clk``
        edge while the bit is 1. The datapath keeps tracking and counting, and
        the write side discards up to the next profile start, whose trailer
