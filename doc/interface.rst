@@ -359,9 +359,11 @@ read-only registers are ignored. Configuration registers are cleared only by
      - [6:0] peak FIFO occupancy since the datapath reset
 
 CTRL.core_reset holds the datapath in reset for as long as it is 1. Either
-bit holds the host side and both FIFO sides in reset, which they enter and
-leave on ``host_clk`` edges some 30 to 70 ns after the bit is set and cleared
-(see Collisions and ordering). CTRL.enable lets fb_ingest accept profiles.
+bit also holds the host side and both FIFO sides in reset. While ``host_clk``
+runs, the host side enters and leaves reset on ``host_clk`` edges some 30 to
+70 ns after the bit is set and cleared, and the write side follows within two
+core cycles (see Collisions and ordering). CTRL.enable lets fb_ingest accept
+profiles.
 
 The accepted profile counter is 16 bits and wraps. The dropped column counter
 is 16 bits and the dropped profile counter 8 bits, and both saturate. A read of
@@ -622,10 +624,12 @@ Collisions and ordering
        carries the restart flag.
    * - CTRL.core_reset or CTRL.host_reset while ``host_clk`` is stopped
      - The pads hold the last words. The host side enters reset at the second
-       rising edge after ``host_clk`` starts again, so the words launched at
-       the first two edges still come from the FIFO, and both FIFO sides are
-       cleared then. Until the write side has been reset and released it
-       discards, as after any FIFO reset.
+       rising edge after ``host_clk`` starts again, so the first two edges
+       still launch words that the read side had seen before the clock
+       stopped (none if the FIFO had drained), and both FIFO sides are
+       cleared then. Words written while the clock is stopped never leave.
+       Until the write side has been reset and released it discards, as after
+       any FIFO reset.
    * - CTRL.enable cleared during a profile
      - No further column is accepted, so the open profile ends short after 16
        cycles and its trailer is written.

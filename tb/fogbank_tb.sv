@@ -1869,7 +1869,8 @@ module fogbank_tb;
     run_probe(64, "profile after the host reset");
   endtask
 
-  // a soft reset while host_clk is stopped lets out at most two cycles of words after the restart
+  // A soft reset while host_clk is stopped lets out the words of the first two rising edges
+  // after the restart. The profile has built a backlog by the stop, so both slots of each are full.
   task automatic reset_fifo_cross();
     line_queue_t lines;
     word_queue_t expected;
@@ -1889,6 +1890,7 @@ module fogbank_tb;
     idle_cycles(300);
     held = host_words.size();
     held_pads = {host_valid, host_frame, host_data};
+    expect_register(ADDR_FIFO_PEAK, 8'd64, "FIFO cross-reset: FIFO_PEAK with host_clk stopped");
     frame_mode = FRAME_RESET;
     write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_CORE_RESET);
     datapath_reset_state();
@@ -1918,12 +1920,88 @@ module fogbank_tb;
     if (held == mark)
       fail("FIFO cross-reset: no word of the profile before host_clk stopped");
     void'(compare_prefix("FIFO cross-reset: profile cut by the core reset", mark, stop, expected));
+    if (stop - held != 4)
+      fail($sformatf("FIFO cross-reset: %0d words after host_clk restarted, expected 4 in both slots of its first two rising edges",
+                     stop - held));
     for (int i = held; i < stop; i++)
-      if (host_words[i].read_time != restart_rises[0] && host_words[i].read_time != restart_rises[1])
-        fail($sformatf("FIFO cross-reset: word %05h launched at %t, host_clk restarted at %t",
-                       host_words[i].word, host_words[i].read_time, restart_rises[0]));
+      if (i - held >= 4 || host_words[i].read_time != restart_rises[(i - held) / 2]
+          || host_words[i].second != 1'((i - held) % 2))
+        fail($sformatf("FIFO cross-reset: word %0d after the restart (%05h) in slot %s launched at %t, host_clk rose again at %t and %t",
+                       i - held, host_words[i].word, host_words[i].second ? "B" : "A", host_words[i].read_time,
+                       restart_rises[0], restart_rises[1]));
     allow_valid();
     run_probe(64, "FIFO cross-reset: first profile after the reset");
+  endtask
+
+  // CTRL.host_reset is set and cleared while host_clk is stopped and the FIFO is full, so its
+  // request is still pending when the next profile starts. Both profiles are written after the
+  // last host_clk edge before the stop, so the read side could see them only from the third edge
+  // after the restart, and no word of either may reach the host.
+  task automatic host_reset_fifo_cross();
+    line_queue_t lines;
+    word_queue_t lost;
+    logic [7:0] dropped_low;
+    logic [7:0] dropped_high;
+    logic [17:0] held_pads;
+    string label;
+    label = "FIFO cross-reset with CTRL.host_reset";
+    $display("CASE FIFO cross-reset: CTRL.host_reset set and cleared while host_clk is stopped and the FIFO is full");
+    write_register(ADDR_STATUS, 8'hFF);
+    frame_status = 8'h00;
+    write_register(ADDR_IRQ_ENABLE, 8'(1 << STATUS_OVERFLOW));
+
+    // The reference count of dropped columns is not exact after the core reset before, so
+    // DROP_COLS is compared with its own value from here.
+    spi_read(ADDR_DROP_COLS_LO, dropped_low);
+    spi_read(ADDR_DROP_COLS_HI, dropped_high);
+
+    // empty FIFO counted from its reset, so 62 points and the trailer fill it exactly
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_HOST_RESET);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    restart_pending = 1'b1;
+    idle_cycles(40);
+    host_running = 1'b0;
+    idle_cycles(10);
+    held_pads = {host_valid, host_frame, host_data};
+    forbid_valid("host_clk was stopped with the FIFO drained, until the FIFO has been reset");
+    probe_lines(62, lines);
+    probe_words(62, lost, 1'b0);
+    stream(lines);
+    idle_cycles(40);
+    expect_register(ADDR_FIFO_PEAK, 8'd64, {label, ": FIFO_PEAK of the full FIFO"});
+
+    // request pending, then a profile
+    write_register(ADDR_CTRL, CTRL_ENABLE | CTRL_HOST_RESET);
+    write_register(ADDR_CTRL, CTRL_ENABLE);
+    lines.delete();
+    probe_lines(16, lines);
+    probe_words(16, lost, 1'b0);
+    stream(lines);
+    idle_cycles(40);
+
+    // discarded whole while the request is pending
+    if ({host_valid, host_frame, host_data} !== held_pads)
+      fail($sformatf("%s: pads %05h while host_clk is stopped, %05h when it stopped", label,
+                     {host_valid, host_frame, host_data}, held_pads));
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high with IRQ_ENABLE.fifo_overflow after a profile during the pending request", label));
+    expect_register(ADDR_CTRL, CTRL_ENABLE, {label, ": CTRL with the request pending"});
+    expect_register(ADDR_STATUS, frame_status, {label, ": STATUS after a profile during the pending request"});
+    expect_register(ADDR_FIFO_PEAK, 8'd64, {label, ": FIFO_PEAK held during the pending request"});
+    expect_register(ADDR_DROP_COLS_LO, dropped_low, {label, ": DROP_COLS_LO"});
+    expect_register(ADDR_DROP_COLS_HI, dropped_high, {label, ": DROP_COLS_HI"});
+    check_counters({label, ": profiles accepted during the pending request"});
+
+    // both FIFO sides reset from the second edge, then a whole profile with the restart flag
+    host_running = 1'b1;
+    idle_cycles(40);
+    allow_valid();
+    run_probe(64, {label, ": first profile after the FIFO reset"});
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high with IRQ_ENABLE.fifo_overflow after the FIFO reset", label));
+    expect_register(ADDR_STATUS, frame_status, {label, ": STATUS after the FIFO reset"});
+    expect_register(ADDR_FIFO_PEAK, 8'd64, {label, ": FIFO_PEAK after the FIFO reset"});
+    write_register(ADDR_IRQ_ENABLE, 8'h00);
   endtask
 
   // soft resets against the phase of host_clk
@@ -2479,6 +2557,7 @@ module fogbank_tb;
     host_reset_mid_profile("resets");
     host_reset_then_profile();
     reset_fifo_cross();
+    host_reset_fifo_cross();
     soft_reset_phase_sweeps();
     reset_chip_mid_traffic(1'b1);
     sweep_profile_over_host_reset_release();
