@@ -2805,8 +2805,62 @@ module fogbank_tb;
     if (peak == 0 || peak > 12)
       fail($sformatf("test mode: FIFO_PEAK %0d with the host side on clk_core, expected 1 to 12", peak));
     run_probe(64, "first profile after test mode");
+    port_capture_in_test_mode();
     reset_with_clock_stopped();
     reset_with_clock_stopped_in_profile();
+  endtask
+
+  // The host port registers reach the pads only outside test mode. Both clocks are stopped low
+  // before test_mode falls, so no edge reaches them and the pads show the second word of the
+  // pair that they took on the last clk_core edge. In test mode their reset is rst_n itself, so
+  // with rst_n high they keep that pair.
+  task automatic port_capture_in_test_mode();
+    line_queue_t lines;
+    word_queue_t expected;
+    int mark;
+
+    $display("CASE test mode: host port registers take a pair on clk_core with rst_n high");
+    capture_enabled = 1'b0;
+    host_running = 1'b0;
+    idle_cycles(40);
+    probe_lines(16, lines);
+    probe_words(16, expected);
+    stream(lines);
+    idle_cycles(20);
+
+    // the write pointer crosses on the first two edges, the fourth takes words 2 and 3
+    @(negedge clk_core);
+    #0.5;
+    test_mode = 1'b1;
+    scan_driven = 1'b1;
+    scan_drive = 4'h0;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    core_running = 1'b0;
+    #1;
+    test_mode = 1'b0;
+    scan_driven = 1'b0;
+    #1;
+    if (host_valid !== 1'b1 || {host_frame, host_data} !== expected[3])
+      fail($sformatf("test mode: host port registers hold valid %b frame %b data %04h after four clk_core edges with rst_n high, expected word %05h",
+                     host_valid, host_frame, host_data, expected[3]));
+
+    // rest of the profile read on clk_core
+    test_mode = 1'b1;
+    scan_driven = 1'b1;
+    #1;
+    core_running = 1'b1;
+    idle_cycles(20);
+    host_running = 1'b1;
+    wait_clocks_low();
+    test_mode = 1'b0;
+    scan_driven = 1'b0;
+    capture_enabled = 1'b1;
+    mark = host_words.size();
+    idle_cycles(40);
+    if (host_words.size() != mark)
+      fail($sformatf("test mode: %0d words on the pads after the profile was read on clk_core", host_words.size() - mark));
+    run_probe(16, "profile after the host port was read in test mode");
   endtask
 
   // The tester moves rst_n only while clk_core is stopped, so no clock edge falls inside the
