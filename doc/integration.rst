@@ -10,12 +10,12 @@ formats are given in *Fogbank-LTP specification* and *Fogbank-LTP interface*.
 This manual gives what the board, the mixed-signal team and the package house
 need.
 
-Measured figures come from the final database of run route-s (commit
-502bc35) and its sign-off run signoff-17, unless the text or table names
+Measured figures come from the final database of run route-t (laid out at
+commit a15a411) and its sign-off run signoff-18, unless the text or table names
 another run. The design is not signed off. The sign-off command ends in
-SIGNOFF OPEN on signoff-17, and the only open items are 'tool:' items that
-the project's README lists. The hand-off views were rebuilt from route-s's
-final database and read back (handoff-5), and the bond map was generated
+SIGNOFF OPEN on signoff-18, and the only open items are 'tool:' items that
+the project's README lists. The hand-off views were rebuilt from route-t's
+final database and read back (handoff-6), and the bond map was generated
 from it. Figures that rest on the receiver's abstract views, or on a
 typical-only model, are marked as estimates.
 
@@ -114,8 +114,8 @@ slowest delay into 8 pF, 3.95 ns.
 
 In test mode ``host_data[3:0]`` turn into inputs (``scan_in[3:0]``) and
 ``host_data[7:4]`` carry ``scan_out[3:0]``. The project's host port check
-measures the pads within 0.821 ns of ``host_fclk`` at the slow corner,
-within its 0.9 ns window, and 0.562 ns at the fast corner (route-s).
+measures the pads within 0.834 ns of ``host_fclk`` at the slow corner,
+within its 0.9 ns window, and 0.577 ns at the fast corner (route-t).
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +176,9 @@ each period and hold uncertainty 50 ps.
      - 20 ns
      - generated from ``host_clk`` on its own east pad
 
-The clock tree meets its limits on route-s at the slow corner, and the
+The clock tree meets its limits on route-t at the slow corner, and the
 project's clock latency check passes. The latest flop sees ``clk_core``
-3.429 ns after the pad against 3.5 ns, and the skew is 0.570 ns against
+3.260 ns after the pad against 3.5 ns, and the skew is 0.460 ns against
 0.8 ns.
 
 Resets
@@ -226,7 +226,7 @@ the four scan chains shift at 25 MHz while ``scan_en`` is 1. The tester
 strobes each output 30 ns after its launching edge, so ``spi_miso``, which
 changes on falling edges, is strobed 10 ns before a falling edge of
 ``clk_core`` and the other outputs 10 ns before a rising one. The chain lengths
-below come from the scan shift check on the final database of route-s,
+below come from the scan shift check on the final database of route-t,
 since the specification gives only the balance of 5%.
 
 .. list-table::
@@ -246,12 +246,12 @@ since the specification gives only the balance of 5%.
    * - 1
      - ``host_data[1]``
      - ``host_data[5]``
-     - 1,088
+     - 1,089
      -
    * - 2
      - ``host_data[2]``
      - ``host_data[6]``
-     - 1,088
+     - 1,089
      -
    * - 3
      - ``host_data[3]``
@@ -259,9 +259,9 @@ since the specification gives only the balance of 5%.
      - 1,089
      - 16 falling-edge flops
 
-The 4,353 flops are all chained. The scan shift check passes on the final
-netlist of route-s. Setup of ``spi_miso`` in shift and capture is met
-(signoff-17).
+The 4,355 flops are all chained. The scan shift check passes on the final
+netlist of route-t. Setup of ``spi_miso`` in shift and capture is met
+(signoff-18).
 
 Power
 -----
@@ -303,16 +303,16 @@ those of the run that is handed off.
      - Run
    * - static IR drop, VDD
      - 3% of the rail
-     - 0.987 % (VSS 0.878 %)
-     - signoff-17
+     - 0.972 % (VSS 0.889 %)
+     - signoff-18
    * - DC electromigration, worst grid segment or supply pad
      - 1.0 of the limit of the technology LEF
-     - 0.352 of the limit, with every row of the current map matched
-     - route-s
+     - 0.351 of the limit, with every row of the current map matched
+     - route-t
    * - power
      -
-     - 77.6 mW, estimate
-     - signoff-17
+     - 77.5 mW, estimate
+     - signoff-18
 
 The receiver's views carry no power data, so the power and the IR drop leave
 out its current. The IR drop and electromigration checks include the AVDD
@@ -334,29 +334,29 @@ pin list is in *Fogbank-LTP interface*, section Receiver pins.
 
    * - Figure
      - Requirement
-     - route-s, estimate
+     - route-t, estimate
    * - ``rx_clk`` latency from the ``clk_core`` pad, slow
      - about 1.2 ns, at most 1.7 ns
-     - 0.850 ns, late 0.940 ns
+     - 0.858 ns, late 0.948 ns
    * - outputs after ``rx_clk``
      - 1.8 to 3.9 ns
      - view's fixed values
    * - setup and hold margin of the core's captures, slow
      -
-     - 5.055 ns and 0.176 ns
+     - 5.142 ns and 0.174 ns
    * - setup and hold margin at the receiver's inputs, slow
      - 3.4 ns setup, 0.2 ns hold
-     - 2.916 ns and 2.050 ns after them
+     - 3.000 ns and 1.975 ns after them
    * - setup and hold margin of the core's captures, fast
      -
-     - 5.200 ns and 0.990 ns
+     - 5.252 ns and 0.994 ns
    * - setup and hold margin at the receiver's inputs, fast
      - 3.4 ns setup, 0.2 ns hold
-     - 4.788 ns and 0.707 ns after them
+     - 4.806 ns and 0.682 ns after them
 
-The margins come from the project's receiver boundary check on route-s. They
+The margins come from the project's receiver boundary check on route-t. They
 rest on the receiver's Liberty views, which are abstract, so they are
-estimates. The keep-out and the AVDD and AVSS checks pass on route-s.
+estimates. The keep-out and the AVDD and AVSS checks pass on route-t.
 
 Assumptions for the mixed-signal team
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,7 +432,7 @@ rules (3.5 mm longest wire, 45 degrees from the pad row's normal, 0.2 mm
 least pitch at the lead) are assumptions for the package house to confirm.
 
 The east side holds 21 pads for 18 leads and the north and west sides fewer
-than 18, so four wires bond around a corner. On route-s these four break the
+than 18, so four wires bond around a corner. On route-t these four break the
 angle rule by 18.0 to 24.4 degrees (AVSS to lead 18, ``host_data[0]`` to lead
 36, IOVSS and IOVDD to leads 55 and 56). Every wire is within 2.201 mm. No
 position of these pads on their rows meets the rule (the least angle each
@@ -457,7 +457,7 @@ from every drawn shape of its layer, signal wires included (the kit's
 least space is 0.42 um), and 0.45 um from other fill. Fill lies in the GDS
 alone, so the extracted parasitics and the timing do not include it.
 
-The die's densities on route-s, from the kit's density run in the GDS
+The die's densities on route-t, from the kit's density run in the GDS
 stage:
 
 .. list-table::
@@ -468,19 +468,19 @@ stage:
      - Die density
      - Kit limits
    * - Activ
-     - 35.72%
+     - 35.73%
      - 35% to 55%
    * - GatPoly
-     - 16.77%
+     - 16.76%
      - at least 15%
    * - Metal1
-     - 37.25%
+     - 37.24%
      - 35% to 60%
    * - Metal2
-     - 38.34%
+     - 38.27%
      - 35% to 60%
    * - Metal3, Metal4, Metal5
-     - 48.37%, 49.71%, 50.27%
+     - 48.29%, 49.67%, 50.31%
      - 35% to 60%
    * - TopMetal1, TopMetal2
      - 46.07%, 40.81%
@@ -537,8 +537,8 @@ final database at its corner, and its receiver arcs from the receiver's abstract
 the typical and fast models and every receiver path are estimates. The views
 list the supply pins as ordinary pins, not as ``pg_pin``. The SDC views
 carry the host data pads' board transition of the slow corner, since they
-are written in a session with that corner alone. Each view of route-s's
-final database was read back once by the tool that uses it (handoff-5): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
+are written in a session with that corner alone. Each view of route-t's
+final database was read back once by the tool that uses it (handoff-6): the GDS by KLayout, the LEF and the Liberty models by OpenROAD,
 the netlist by Yosys, and the netlist with each mode's SDC and the SPEF by
 OpenSTA. OpenROAD warns (STA-1212) at the two timing groups of the
 ``host_fclk`` pin in each Liberty model. They are related to ``host_fclk``

@@ -95,3 +95,9 @@ signoff-17,2026-12-25,502bc35,whole sign-off on route-s,0.075,,0.054,,27,628064,
 handoff-5,2026-12-25,502bc35,hand-off views,,,,,,,make handoff on route-s: views written and read back (PASS)
 release-5,2026-12-25,502bc35,release run,0.075,,0.054,,27,628064,signoff --release on route-s: SIGNOFF FAIL (28 pass with lock and record; routing and drc fail on their tool rows, which the release bars do not accept)
 antenna-strict-3,2026-12-25,502bc35,kit antenna deck with drivers not counted,,,,,8,,route-s GDS: one gate (an input of _38735_) at 200.4 against 200 on Metal4 and up (8 markers)
+host-reset-2,2026-12-25,a15a411..0fdd6f4,RTL and own tests,,,,,,,soft resets taken into the host side on host_clk edges (request register held until the write side answers; port registers cleared by rst_n alone; read side's valid flags gated by host_rst_n); bench pad monitor and phase sweep fail on 3423677 (37 failures in 20 writes) and pass on a15a411; make host-reset-branch fails 16 of 24 points without the gate; stopped host_clk cases; mutant 9 caught by a test-mode capture case
+route-t,2026-12-25,a15a411,final (ECO and last repairs),,,0.012,19,0,631908,make gds from an empty build folder at 8 threads (113 minutes); global routing overflow 0 and 19 after repair; the last-repair stage routed three open clock branches again and repaired test-mode hold with 112 buffers to +0.012 ns
+signoff-18,2026-12-25,0fdd6f4,whole sign-off on route-t,0.017,,0.012,,27,631908,make signoff with --record: SIGNOFF OPEN; 27 pass with lock; open routing (top_layer) and drc (27 receiver windows) on tool rows only; worst setup at the host port window (host_data[9])
+handoff-6,2026-12-25,0fdd6f4,hand-off views,,,,,,,make handoff on route-t: views written and read back (PASS)
+release-6,2026-12-25,25bf75f,release run,0.017,,0.012,,27,631908,signoff --release on route-t: SIGNOFF FAIL (28 pass with lock and record; routing and drc fail on their tool rows, which the release bars do not accept)
+antenna-strict-4,2026-12-25,0fdd6f4,kit antenna deck with drivers not counted,,,,,16,,route-t GDS: two gates (an input of _37141_ and one of hypothesis 0's bank 1 write clock gate) at 201.4 and 201.3 against 200 on Metal4 and up (16 markers)
