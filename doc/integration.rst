@@ -184,7 +184,7 @@ project's clock latency check passes. The latest flop sees ``clk_core``
 Resets
 ------
 
-All resets are asserted asynchronously, and each clock domain leaves reset
+``rst_n`` is asserted asynchronously, and each clock domain leaves reset
 through a two-flop synchronizer on its own clock. The SPI shift logic is
 released by the next fall of ``spi_csn`` instead.
 

@@ -806,9 +806,10 @@ a mux and the shift logic is reset from ``rst_n`` alone.
 Resets
 ------
 
-All resets are asserted asynchronously. Each clock domain leaves reset through
-a two-flop synchronizer (``fb_reset_sync``) on its clock, except the SPI
-shift logic, which is released by ``spi_csn`` as described above.
+All resets are asserted asynchronously, except that the soft resets enter the
+host side on ``host_clk`` edges, as described below. Each clock domain leaves
+reset through a two-flop synchronizer (``fb_reset_sync``) on its clock, except
+the SPI shift logic, which is released by ``spi_csn`` as described above.
 
 .. list-table::
    :header-rows: 1
